@@ -116,9 +116,13 @@ def main():
 
     # The spine holds all of the top's own cells at the planned utilization,
     # in the rows that remain once the row halo along each tile edge is cut.
+    # Routing rows along both edges hold no cells. They give the tile pins
+    # and the wires along the spine the tracks that cell pins take up
+    # elsewhere, and leave the utilization of the cell rows as planned.
     halo_rows = math.ceil(round(float(environment("MACRO_ROWS_HALO_Y")) * dbu) / row_height)
+    routing_rows = int(environment("TOP_SPINE_ROUTING_ROWS"))
     cell_rows = math.ceil(cell_area * dbu * dbu / (utilization * die_width * row_height))
-    spine_rows = cell_rows + 2 * halo_rows
+    spine_rows = cell_rows + 2 * (halo_rows + routing_rows)
     spine_height = spine_rows * row_height
 
     tile_pitch_y = round_up(tile_height + channel, row_height)
@@ -127,6 +131,8 @@ def main():
     row3 = row4 + tile_pitch_y
     spine_bottom = row3 + tile_span_y
     spine_top = spine_bottom + spine_height
+    cells_bottom = spine_bottom + (halo_rows + routing_rows) * row_height
+    cells_top = spine_top - (halo_rows + routing_rows) * row_height
     row2 = spine_top
     row1 = row2 + tile_pitch_y
     die_height = row1 + tile_span_y + round_up(edge_strip, row_height)
@@ -140,7 +146,7 @@ def main():
 
     with open(output, "w") as handle:
         handle.write(f"# top cells {area:.1f} um2, {flops} flops, scan growth {growth:.1f} um2\n")
-        handle.write(f"# spine {spine_rows} rows ({um(spine_height)} um), {cell_rows} of them placeable, at "
+        handle.write(f"# spine {spine_rows} rows ({um(spine_height)} um), {cell_rows} of them for cells, at "
                      f"{100.0 * cell_area * dbu * dbu / (die_width * cell_rows * row_height):.1f}%\n")
         handle.write(f"# channels {um(column_pitch - tile_width)} um between columns, "
                      f"{um(tile_pitch_y - tile_height)} um between rows\n")
@@ -150,6 +156,7 @@ def main():
         handle.write(f"export TOP_TILE_COLUMNS = {' '.join(um(x) for x in columns)}\n")
         handle.write(f"export TOP_TILE_ROWS    = {' '.join(um(y) for y in (row1, row2, row3, row4))}\n")
         handle.write(f"export TOP_SPINE        = 0 {um(spine_bottom)} {um(die_width)} {um(spine_top)}\n")
+        handle.write(f"export TOP_SPINE_CELLS  = {um(cells_bottom)} {um(cells_top)}\n")
         handle.write(f"export TOP_CELL_AREA    = {cell_area:.1f}\n")
     print(f"floorplan.py: die {um(die_width)} x {um(die_height)} um, spine {spine_rows} rows, "
           f"top cells {cell_area:.1f} um2 with {flops} scan flops")

@@ -40,24 +40,44 @@ proc move_off_tiles {block tiles} {
 # The legalizer keeps cells outside a group away from its region, so a
 # repeater or clock buffer that repair puts in the spine joins the spine's
 # group, or it finds no row within reach.
-proc join_spine {block} {
+#
+# The side pins sit beside the spine, and the edge strips beside the tiles
+# are only 2 um wide. Port and hold buffers that placement left there
+# stacked up along the strip, and their wires overflowed it in global
+# routing. A cell in a side strip within reach of the spine is therefore
+# moved into the spine's band and joins it too.
+proc join_spine {block tiles} {
   set group [$block findGroup spine]
   if {$group eq "NULL"} {
     error "legalize: no spine group"
   }
-  set spine [lindex [[$group getRegion] getBoundaries] 0]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [lindex [[$group getRegion] getBoundaries] 0]
+  lassign [lmap value $::env(TOP_SPINE) {expr {round($value * $dbu)}}] spine_x0 spine_y0 spine_x1 spine_y1
+  set west [tcl::mathfunc::min {*}[lmap tile $tiles {lindex $tile 0}]]
+  set east [tcl::mathfunc::max {*}[lmap tile $tiles {lindex $tile 2}]]
+  set reach [expr {$spine_y1 - $spine_y0}]
   set joined 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
     set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x >= [$spine xMin] && $x <= [$spine xMax] && $y >= [$spine yMin] && $y <= [$spine yMax]} {
-      $group addInst $inst
-      incr joined
+    if {$x < $spine_x0 || $x > $spine_x1} {
+      continue
     }
+    if {$y < $spine_y0 || $y > $spine_y1} {
+      if {($x > $west && $x < $east) || $y < $spine_y0 - $reach || $y > $spine_y1 + $reach} {
+        continue
+      }
+      set bottom [expr {min(max([$box yMin], [$rows yMin] + $height), [$rows yMax] - 2 * $height)}]
+      $inst setLocation [$box xMin] $bottom
+    }
+    $group addInst $inst
+    incr joined
   }
   return $joined
 }
@@ -78,7 +98,7 @@ proc prepare_legalization {} {
     }
   }
   set moved  [move_off_tiles $block $tiles]
-  set joined [join_spine $block]
+  set joined [join_spine $block $tiles]
   puts "legalize: $moved cells moved off the tiles, $joined new cells joined the spine"
 }
 

@@ -1,13 +1,14 @@
 # ============================================================================
-# picture.tcl  Layout picture of the placed top
+# picture.tcl  Layout picture of the placed or routed top
 # ============================================================================
 
 read_db $::env(PICTURE_ODB)
 
-# The rails and the M6 to M9 grid would cover the spine and the tiles, so
-# only the cells, the tiles and the pins are drawn.
+# The layers to leave out are given by the caller. The placed top hides the
+# rails and the M6 to M9 grid, which would cover the cells and the tiles,
+# and the routed top hides only the rails and the M8 and M9 mesh.
 set hidden {}
-foreach layer {M1 M2 V1 V2 V5 M6 V6 M7 V7 M8 V8 M9} {
+foreach layer $::env(PICTURE_HIDDEN) {
   lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE_FILE)

@@ -4,7 +4,7 @@
 
 # ORFS sources this file inside a procedure, so the names that the
 # procedures below share are declared global.
-global block tech dbu pin_width pin_length side_tracks centre spine_y0 spine_y1
+global block tech dbu pin_width pin_length side_tracks spine_y0 spine_y1
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -107,66 +107,86 @@ dict for {lane ports} $lane_ports {
 }
 
 # ----------------------------------------------------------------------------
-# West and east edges: ports around the middle of the spine
+# West and east edges: ports around the middle of the spine, on M4 and M6
 # ----------------------------------------------------------------------------
 
 set middle [expr {($spine_y0 + $spine_y1) / 2.0}]
-set side_tracks [track_list M4 y [expr {[$die yMin] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-set centre 0
-for {set index 0} {$index < [llength $side_tracks]} {incr index} {
-  if {abs([lindex $side_tracks $index] - $middle) < abs([lindex $side_tracks $centre] - $middle)} {
-    set centre $index
+
+# The tracks of each side layer, with the index of the one nearest the
+# middle of the spine.
+set side_tracks [dict create]
+foreach layer {M4 M6} {
+  set tracks [track_list $layer y [expr {[$die yMin] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set centre 0
+  for {set index 0} {$index < [llength $tracks]} {incr index} {
+    if {abs([lindex $tracks $index] - $middle) < abs([lindex $tracks $centre] - $middle)} {
+      set centre $index
+    }
   }
+  dict set side_tracks $layer [list $tracks $centre]
 }
 
-proc place_side_pin {name x index} {
-  global side_tracks pin_width pin_length
-  set y [lindex $side_tracks $index]
-  if {$y eq ""} {
-    error "pins: no M4 track left at x = $x for $name"
-  }
-  place_pin -pin_name $name -layer M4 -location [list $x $y] \
-    -pin_size [list $pin_length $pin_width] -force_to_die_boundary
-}
-
-# One pin on the middle track, then the others outwards to the north and
-# to the south in the order given. Pins take every second M4 track, so that
-# each has room for its via, unless that carries them past the spine. Beside
-# a tile only M6 runs east and west, and a pin there crowds it, so a longer
-# list closes up to every track.
-proc place_side {x middle north south} {
-  global centre side_tracks spine_y0 spine_y1
-  set room [expr {min([spine_tracks $spine_y1], [spine_tracks $spine_y0])}]
-  set side_pitch [expr {2 * max([llength $north], [llength $south]) <= $room ? 2 : 1}]
-  if {max([llength $north], [llength $south]) > $room} {
-    error "pins: [expr {1 + [llength $north] + [llength $south]}] pins do not fit beside the spine"
-  }
-  place_side_pin $middle $x $centre
-  set index $centre
-  foreach name $north {
-    incr index $side_pitch
-    place_side_pin $name $x $index
-  }
-  set index $centre
-  foreach name $south {
-    incr index -$side_pitch
-    place_side_pin $name $x $index
-  }
-}
-
-# M4 tracks between the middle track and one edge of the spine.
-proc spine_tracks {edge} {
-  global centre side_tracks
+# Tracks of a layer between its middle track and one edge of the spine.
+proc spine_tracks {layer edge} {
+  global side_tracks
+  lassign [dict get $side_tracks $layer] tracks centre
   set count 0
-  set step [expr {$edge > [lindex $side_tracks $centre] ? 1 : -1}]
-  for {set index [expr {$centre + $step}]} {$index >= 0 && $index < [llength $side_tracks]} {incr index $step} {
-    set y [lindex $side_tracks $index]
+  set step [expr {$edge > [lindex $tracks $centre] ? 1 : -1}]
+  for {set index [expr {$centre + $step}]} {$index >= 0 && $index < [llength $tracks]} {incr index $step} {
+    set y [lindex $tracks $index]
     if {($step > 0 && $y > $edge) || ($step < 0 && $y < $edge)} {
       break
     }
     incr count
   }
   return $count
+}
+
+# Pins of one layer outwards from its middle track, every second track when
+# the spine has room for it, so that each pin has room for its via.
+proc place_layer {layer x north south} {
+  global side_tracks spine_y0 spine_y1 tech dbu pin_length
+  lassign [dict get $side_tracks $layer] tracks centre
+  set room [expr {min([spine_tracks $layer $spine_y1], [spine_tracks $layer $spine_y0])}]
+  set longest [expr {max([llength $north], [llength $south])}]
+  if {$longest > $room} {
+    error "pins: $longest pins on $layer do not fit beside the spine"
+  }
+  set pitch [expr {2 * $longest <= $room ? 2 : 1}]
+  set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+  foreach names [list $north $south] step [list $pitch -$pitch] {
+    set index $centre
+    foreach name $names {
+      incr index $step
+      place_pin -pin_name $name -layer $layer -location [list $x [lindex $tracks $index]] \
+        -pin_size [list $pin_length $width] -force_to_die_boundary
+    }
+  }
+}
+
+# One pin on the middle M4 track, then the others outwards to the north and
+# to the south in the order given, alternately on M4 and M6. Beside a tile
+# only M6 runs east and west, so every pin stays beside the spine, and the
+# pins on M6 reach the spine's upper tracks without a via stack at the edge.
+proc place_side {x middle north south} {
+  global side_tracks pin_width pin_length
+  lassign [dict get $side_tracks M4] tracks centre
+  place_pin -pin_name $middle -layer M4 -location [list $x [lindex $tracks $centre]] \
+    -pin_size [list $pin_length $pin_width] -force_to_die_boundary
+  set layers [dict create M4 {{} {}} M6 {{} {}}]
+  foreach names [list $north $south] side {0 1} {
+    set index 0
+    foreach name $names {
+      set layer [expr {$index % 2 ? "M6" : "M4"}]
+      set lists [dict get $layers $layer]
+      lset lists $side [concat [lindex $lists $side] [list $name]]
+      dict set layers $layer $lists
+      incr index
+    }
+  }
+  dict for {layer lists} $layers {
+    place_layer $layer $x {*}$lists
+  }
 }
 
 place_side [expr {[$die xMin] / double($dbu)}] clk_core \

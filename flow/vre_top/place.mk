@@ -13,6 +13,11 @@ export SCAN_CHAIN_MAX = 800
 # its edge and new cells in the spine join its fence.
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/legalize.tcl
 
+# The placement optimizer after legalization stops on the gaps that the
+# spine's routing rows leave in the row grid ("bad optional access" in its
+# vertical swaps), so it is not run.
+export ENABLE_DPO = 0
+
 # Repair before routing leaves a fifth of each slew and load limit for the
 # extracted wires.
 export SLEW_MARGIN = 20

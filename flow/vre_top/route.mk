@@ -6,9 +6,9 @@
 # Global and detailed routing
 # ----------------------------------------------------------------------------
 
-# Repair after global routing legalizes its buffers the same way as the
-# placement stages.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/legalize.tcl
+# Global routing keeps less capacity in reserve than the platform, and the
+# repair after it legalizes its buffers the same way as the placement stages.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 
 # ----------------------------------------------------------------------------
 # Final report
