@@ -302,7 +302,8 @@ $(TOP_STAMPS)/cts.sha256: flow/vre_top/cts.mk flow/vre_top/pre_cts.tcl flow/vre_
                           flow/vre_top/scan_stitch.tcl flow/vre_top/wire_rc.tcl $(TOP_SDC) FORCE
 	$(call tile_stamp)
 
-$(TOP_STAMPS)/route.sha256: flow/vre_top/route.mk flow/vre_top/layer_rc.tcl FORCE
+$(TOP_STAMPS)/route.sha256: flow/vre_top/route.mk flow/vre_top/pre_grt.tcl \
+                            flow/vre_top/legalize.tcl flow/vre_top/layer_rc.tcl FORCE
 	$(call tile_stamp)
 
 $(TOP_STAMPS)/gds.sha256: $(wildcard $(TILE_DATABASE_DIR)/6_final.gds) FORCE
@@ -413,11 +414,14 @@ TOP_ROUTE_REPORTS  = $(addprefix $(TOP_REPORTS)/, $(addsuffix .rpt, clock_route_
 
 runs/vre_top_gpl.png: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/picture.sha256
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/picture.tcl RUN_LOG_NAME_STEM=picture \
-	    PICTURE_ODB=$< PICTURE_WIDTH=800 PICTURE_FILE=$(CURDIR)/$@
+	    PICTURE_ODB=$< PICTURE_WIDTH=800 PICTURE_FILE=$(CURDIR)/$@ \
+	    PICTURE_HIDDEN='M1 M2 V1 V2 V5 M6 V6 M7 V7 M8 V8 M9'
 
+# A 16-colour palette keeps the committed picture near 150 kB.
 runs/vre_top_route.png: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/picture.sha256
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/picture.tcl RUN_LOG_NAME_STEM=picture_route \
-	    PICTURE_ODB=$< PICTURE_WIDTH=800 PICTURE_FILE=$(TOP_WORK)/route_picture.png
+	    PICTURE_ODB=$< PICTURE_WIDTH=800 PICTURE_FILE=$(TOP_WORK)/route_picture.png \
+	    PICTURE_HIDDEN='M1 V1 M8 V8 M9'
 	convert $(TOP_WORK)/route_picture.png -colors 16 $@
 
 # ----------------------------------------------------------------------------
