@@ -26,9 +26,12 @@ vre_tile_route 4       GDS             +34.2     0         +9.2       0         
 vre_tile_route 5       GDS             +36.9     0         +9.6       0         0              2,901.0
 vre_top_trial          global place    -1.3      -1.3      +3.6       not run   not run        2,607.7
 vre_top_route 1        global route    -7.3      -42.5     +18.3      287       not run        2,704.1
+vre_top_route 2        detailed route  +2.7      0         not read   0         1 (router)     3,428
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
 placed tile, and its cell area leaves the tiles out. Run 1 of the top
 reached the clock tree, and its global route stopped with 287 overflowing
-edges (``vre_top_route.rst``).
+edges (``vre_top_route.rst``). Run 2 routed globally with no overflow, and
+its detailed route was still at one router violation after four hours, so it has no
+routed database yet. Its setup figure is read at global route.

@@ -53,11 +53,66 @@ spine at the first two tile columns, where the broadcast and stall
 repeaters, the result buffer and the level 1 and 2 adders of column 0
 share the spine's 49 rows. M6 held 162 of the 287 overflowing edges.
 
-3. Next
+3. Run 2: routing rows, pins on two layers, smaller reserve
+=============================================================
+
+Three changes went into the second run, each from the congestion map of
+run 1:
+
+- Eight rows along each edge of the spine hold no cells. Their rows are cut
+  back to the edge strips, so that the tile pins and the wires along the
+  spine keep the tracks that cell pins and rails took before. The spine
+  grew by the same rows, so its cell rows keep the planned utilization.
+- The west ports alternate between M4 and M6 outwards from the middle of
+  the spine, which halves the length of the pin window on each layer.
+- Global routing keeps 15% of every layer in reserve instead of the
+  platform's 25%. With the larger reserve, nets in the spine (clock nets
+  among them) took detours of up to 330 um.
+
+The placement optimizer after legalization (``ENABLE_DPO``) was switched
+off, because it stops on the gaps that the routing rows leave in the row
+grid. Global routing then ended with no overflow::
+
+    Total          4453985        756504           16.98%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 486142 um
+
+The clock tree was rebuilt on views written from the routed tile. After
+balancing, the tile flops sat 0.1 ps from the top's flops (57.9 ps before)::
+
+    post_cts: tile flops +0.1 ps from the top's flops after 2 root, 167 leaf and 0 tile delay buffers
+
+Detailed routing (6 threads) came down from 30,022 violations after its
+first pass to one M3 spacing violation by the 34th pass, and stayed at
+that one violation through the remaining passes and more than 60 passes
+over stubborn tiles. It had run for over four hours when this record was
+written, so the top has no routed database yet.
+
+=====================================  ===========  ===========
+Figure                                 Run 1        Run 2
+=====================================  ===========  ===========
+Global route overflow                  287          0
+Setup WNS at global route, func, SS    not reached  +2.7 ps
+Detailed route violations              not run      1 (M3 spacing)
+Top cell area with taps                2,704.1 um2  3,428 um2
+=====================================  ===========  ===========
+
+The setup figure of run 2 was read with one corner loaded, the functional
+SDC and global-routing parasitics. The flow's own repair at global routing
+reported -54.3 ps over 412 endpoints, but its worst paths all start at
+``rst_core_n`` and reach the drop counters through the reset bypass of
+scan. The flow SDC leaves ``test_mode`` free, so it times that bypass at
+889 ps, while the functional mode blocks it and the shift mode runs at
+10 ns. The flow inserted 2,436 hold buffers after the tree, most of them
+at the tile inputs and at the broadcast port registers.
+
+4. Next
 =======
 
-The west pins are to be spread over more of the edge and over M4 and M6
-together, and the spine's mouth at columns 0 and 1 relieved, before the
-next global route. The top then gets its detailed route, GDS, views from
-the routed tile and its first whole sign-off run. Detailed routing was not
-started, because global routing had not converged.
+- The flow SDC is to hold the reset bypass paths out of setup repair, with
+  a written reason, so that repair works on the functional paths only.
+- Detailed routing is to be given a stop on its stubborn passes, or the
+  last M3 spacing violation repaired on the routed database by a scripted
+  ECO.
+- The top then gets its GDS and its first whole sign-off run, with the
+  flat timing, insertion delay, IR drop and scan shift checks on its final
+  netlist.

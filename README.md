@@ -20,12 +20,14 @@ test plan in `doc/verification.rst`.
 
 The tile is signed off: its whole `signoff` run passes (SIGNOFF PASS,
 tile run 5 in `runs/vre_tile_route.rst`). The top has been placed and given
-its clock tree on the tile's placed views, but its global route has not
-converged yet (287 overflowing edges, `runs/vre_top_route.rst`). The block
-as a whole is **not signed off**. Its open items are listed under "Open"
-below and in `signoff/pending`.
+its clock tree on views of the routed tile. Its global route now ends with
+no overflow, but its detailed route was still at one router violation (M3
+spacing) after four hours, so the top has no routed database, GDS or sign-off run yet
+(`runs/vre_top_route.rst`, run 2). The block as a whole is **not signed
+off**. Its open items are listed under "Open" below and in
+`signoff/pending`.
 
-The figures below come from the runs named: the tile's from the flow of commit `fc5e904`, the top's from the scripts of commit `91cfa63`.
+The figures below come from the runs named: the tile's from the flow of commit `fc5e904`, the top's from the scripts of commit `91cfa63` (run 1) and `0722369` (run 2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,7 +42,8 @@ The figures below come from the runs named: the tile's from the flow of commit `
 | Tile hold WNS, SS and FF | 0 ps | +9.6 ps (FF) | tile run 5 |
 | Tile clock pin to flop, SS | 270 ps budget | 152 to 206 ps | tile run 5 |
 | Tile skew | 100 ps across all tiles | 28.0 ps in one tile | tile run 5 |
-| Top placed WNS at SS | -45 ps (placement) | +54.9 ps after detailed placement, -7.3 ps after the clock tree | `runs/vre_top_route.rst` |
+| Top placed WNS at SS | -45 ps (placement) | +54.9 ps after detailed placement, -7.3 ps after the clock tree (run 1); +2.7 ps at global route (run 2) | `runs/vre_top_route.rst` |
+| Top global route overflow | 0 | 0 (run 2; 287 in run 1) | `runs/vre_top_route.rst` |
 | Insertion delay, pin to every flop of both levels | 595 ps | 423.8 ps (estimate: placed top, placed tile views) | `runs/vre_top_route.rst` |
 | Skew across all tiles | 100 ps | 49.7 ps (same estimate); routed top not measured | `runs/vre_top_route.rst` |
 | Static IR drop, tile share | 0.5% | 0.16% | tile run 5 |
@@ -53,8 +56,9 @@ The figures below come from the runs named: the tile's from the flow of commit `
 
 ## Open
 
-- The top's global and detailed routing, GDS and whole sign-off run, with
-  its clock tree balanced again to the routed tile's views.
+- The top's detailed routing (one M3 spacing violation left by the router),
+  GDS and whole sign-off run. The flow SDC still times the scan reset
+  bypass at the core clock, which sends setup repair after false paths.
 - Flat timing across the hierarchy, insertion delay and skew on the routed
   top at SS and FF, and the top's IR drop.
 - Scan shift through the top's chains on its final netlist (the tile's four
