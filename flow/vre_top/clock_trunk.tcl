@@ -28,7 +28,9 @@ proc centre_of {iterm} {
 }
 
 # A buffer centred at (x, y) that takes the given loads from its input net
-# onto a clock net of its own name.
+# onto a clock net named after it with the suffix _out. A net may not share
+# its instance's name: Icarus rejects such a netlist, and OpenSTA drops the
+# net's nodes from the SPEF (STA-1652).
 proc add_buffer {name cell x y input loads} {
   global block dbu
   set master [master_of $cell]
@@ -36,7 +38,7 @@ proc add_buffer {name cell x y input loads} {
   $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
                     [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
