@@ -197,6 +197,8 @@ tile-picture: runs/vre_tile_place.png runs/vre_tile_route.png
 
 tile-signoff: $(TILE_RESULTS)/6_final.gds
 	signoff run signoff/vre_tile.toml -j $(NUM_CORES) --out $(TILE_SIGNOFF_OUT)
+	python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print("verdict", v); sys.exit(v != "PASS")' \
+	    $(TILE_SIGNOFF_OUT)/report.json
 
 tile-check: $(TILE_RESULTS)/3_place.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py \
@@ -225,9 +227,9 @@ TOP_LOGS     = $(TOP_WORK)/logs/asap7/vre_top/base
 TOP_STAMPS   = $(TOP_WORK)/stamps
 TOP_JSON    ?= $(CURDIR)/design.json
 
-# The top runs beside the tile on one build machine, so it is held to 4
-# threads whatever the tile uses.
-TOP_CORES = 4
+# The top's stages follow the tile's in a full build, so the top is held to
+# the same 8 threads.
+TOP_CORES = 8
 
 # The platform assigns DONT_USE_CELLS outright, so the list is given on the
 # command line. DFFHQx4 is barred because it has no scan twin.
@@ -303,7 +305,8 @@ $(TOP_STAMPS)/cts.sha256: flow/vre_top/cts.mk flow/vre_top/pre_cts.tcl flow/vre_
 	$(call tile_stamp)
 
 $(TOP_STAMPS)/route.sha256: flow/vre_top/route.mk flow/vre_top/pre_grt.tcl \
-                            flow/vre_top/legalize.tcl flow/vre_top/layer_rc.tcl FORCE
+                            flow/vre_top/legalize.tcl flow/vre_top/layer_rc.tcl \
+                            flow/vre_top/route_eco.tcl FORCE
 	$(call tile_stamp)
 
 $(TOP_STAMPS)/gds.sha256: $(wildcard $(TILE_DATABASE_DIR)/6_final.gds) FORCE
@@ -503,3 +506,9 @@ tile-scan-shift: $(TILE_RESULTS)/6_final.odb
 	scripts/scan_shift.sh $(TILE_REPORTS)/scan_chains.rpt $(TILE_RESULTS)/6_final.v
 
 tile-checks: tile-slvt tile-gated tile-scan-shift
+
+# ============================================================================
+# Checks across the hierarchy, hand-off views and the full sign-off run
+# ============================================================================
+
+include make/flat.mk make/checks.mk make/handoff.mk

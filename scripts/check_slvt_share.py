@@ -20,6 +20,8 @@ SLVT_SUFFIX = "_SL"
 # decap (CORE SPACER), taps (CORE WELLTAP), end caps, antenna diodes and
 # covers. Tie cells are counted.
 PHYSICAL_CLASSES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "COVER")
+COUNTING_RULE = ["every standard cell counts, tie cells included",
+                 "fill, decap, taps, end caps, antenna cells and covers are left out by LEF class"]
 
 DATABASE_DUMP = """
 read_db {path}
@@ -56,7 +58,8 @@ def read_database(path):
     finally:
         os.unlink(script.name)
     if result.returncode != 0:
-        raise CheckError(f"openroad could not read {path}: {result.stderr.strip()[-300:]}")
+        messages = (result.stderr + result.stdout).strip().splitlines()
+        raise CheckError(f"openroad could not read {path}: {' '.join(messages[-2:])[-300:]}")
 
     design = None
     masters = Counter()
@@ -96,7 +99,7 @@ def expand_blocks(masters, designs):
     """Replace hard blocks by the cells of their own design, once per instance."""
     flat = Counter()
     for (master, cell_class), count in masters.items():
-        if cell_class == "BLOCK":
+        if cell_class.startswith("BLOCK"):
             if master not in designs:
                 raise CheckError(f"{count} instances of block {master}; give its netlist or "
                                  "database too")
@@ -116,8 +119,13 @@ def main():
     parser.add_argument("designs", nargs="+",
                         help="netlist (.v) or database (.odb) of the level, then those of its "
                              "hard blocks")
+    parser.add_argument("--own", action="store_true",
+                        help="count only the first level's own cells and leave its hard "
+                             "blocks out")
     parser.add_argument("--lef", help="LEF directory (default: the ASAP7 platform)")
     arguments = parser.parse_args()
+    if arguments.own and len(arguments.designs) > 1:
+        parser.error("--own takes the netlist or database of one level")
 
     try:
         cells = read_lef(arguments.lef or platform_lef_directory())
@@ -131,15 +139,18 @@ def main():
                 masters = netlist_masters(modules, name, cells)
             designs[name] = masters
             top = top or name
-        masters = expand_blocks(designs[top], designs)
+        masters = designs[top] if arguments.own else expand_blocks(designs[top], designs)
     except (CheckError, OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
 
     counted = Counter()
     left_out = Counter()
+    blocks = Counter()
     for (master, cell_class), count in masters.items():
-        if is_physical(cell_class):
+        if cell_class.startswith("BLOCK"):
+            blocks[master] += count
+        elif is_physical(cell_class):
             left_out[cell_class] += count
         elif master.endswith(SLVT_SUFFIX):
             counted["slvt"] += count
@@ -152,6 +163,15 @@ def main():
 
     total = sum(counted.values())
     print(f"design          {top}")
+    print(f"counted         {'own cells only' if arguments.own else 'own cells and those of every block copy'}")
+    for path in arguments.designs:
+        print(f"  read          {path}")
+    if not arguments.own:
+        for (master, cell_class), count in sorted(designs[top].items()):
+            if cell_class.startswith("BLOCK"):
+                print(f"  copies of     {master}: {count}")
+    print(f"rule            {COUNTING_RULE[0]}")
+    print(f"                {COUNTING_RULE[1]}")
     print(f"SLVT cells      {counted['slvt']}")
     print(f"LVT cells       {counted['lvt']}")
     print(f"RVT cells       {counted['rvt']}")
@@ -159,6 +179,8 @@ def main():
     print(f"standard cells  {total}")
     for cell_class, count in sorted(left_out.items()):
         print(f"  left out {cell_class:<16} {count}")
+    for master, count in sorted(blocks.items()):
+        print(f"  left out block {master:<10} {count}")
     if total == 0:
         print("FAIL no standard cells to count")
         return 1

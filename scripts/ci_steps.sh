@@ -50,6 +50,11 @@ step tile_function    signoff run signoff/vre_tile.toml --only lock,design,bench
 
 step slvt_bad         must_fail python3 scripts/check_slvt_share.py tests/cases/slvt_over_limit.v
 step gated_bad        must_fail python3 scripts/check_gated_share.py tests/cases/gated_share_low.v
+step slvt_copies_bad  must_fail python3 scripts/check_slvt_share.py tests/cases/slvt_copies_top.v \
+                          tests/cases/slvt_copies_block.v
+step slvt_unreadable  must_fail python3 scripts/check_slvt_share.py tests/cases/slvt_unreadable.odb
+step views_fast_slow  must_fail python3 scripts/check_handoff.py --slow tests/cases/handoff_slow_view.lib \
+                          --fast tests/cases/handoff_fast_as_slow.lib
 
 # ----------------------------------------------------------------------------
 # Tile through global placement

@@ -1,0 +1,225 @@
+# ============================================================================
+# handoff.mk  Hand-off views and the full sign-off run
+# ============================================================================
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_TILE = $(HANDOFF_DIR)/vre_tile
+HANDOFF_TOP  = $(HANDOFF_DIR)/vre_top
+
+# The view sessions keep their ORFS logs under the hand-off folder, so that
+# they never write into the work folder of either level.
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+HANDOFF_TILE_ODB     ?= $(TILE_RESULTS)/6_final.odb
+HANDOFF_TILE_GDS     ?= $(TILE_RESULTS)/6_final.gds
+HANDOFF_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+HANDOFF_TILE_SPEF    ?= $(TILE_RESULTS)/6_final.spef
+
+HANDOFF_TOP_ODB      ?= $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_GDS      ?= $(TOP_RESULTS)/6_final.gds
+HANDOFF_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+HANDOFF_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+
+# The final report writes the netlist and the SPEF beside the database.
+$(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.odb ;
+$(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb ;
+
+# ----------------------------------------------------------------------------
+# Files of each level
+# ----------------------------------------------------------------------------
+
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1), .gds .lef _ss.lib _tt.lib _ff.lib .v .spef \
+                  _func.sdc _shift.sdc)
+
+HANDOFF_TILE_FILES = $(call handoff_files,vre_tile)
+HANDOFF_TOP_FILES  = $(call handoff_files,vre_top)
+HANDOFF_MANIFEST   = $(HANDOFF_DIR)/manifest.sha256
+
+# ----------------------------------------------------------------------------
+# Copies
+# ----------------------------------------------------------------------------
+
+# Copies keep the time of their source, so that the check can tell a view
+# written before its database.
+HANDOFF_COPIES = $(addprefix $(HANDOFF_TILE)/vre_tile, .gds .lef _ss.lib _tt.lib _ff.lib .v .spef) \
+                 $(addprefix $(HANDOFF_TOP)/vre_top, .gds .v .spef)
+
+$(HANDOFF_COPIES):
+	mkdir -p $(@D)
+	cp -p $< $@
+
+$(HANDOFF_TILE)/vre_tile.gds:    $(HANDOFF_TILE_GDS)
+$(HANDOFF_TILE)/vre_tile.v:      $(HANDOFF_TILE_NETLIST)
+$(HANDOFF_TILE)/vre_tile.spef:   $(HANDOFF_TILE_SPEF)
+$(HANDOFF_TILE)/vre_tile.lef:    $(TILE_VIEWS)/vre_tile.lef
+$(HANDOFF_TILE)/vre_tile_ss.lib: $(TILE_VIEWS)/vre_tile_ss.lib
+$(HANDOFF_TILE)/vre_tile_tt.lib: $(TILE_VIEWS)/vre_tile_tt.lib
+$(HANDOFF_TILE)/vre_tile_ff.lib: $(TILE_VIEWS)/vre_tile_ff.lib
+
+$(HANDOFF_TOP)/vre_top.gds:  $(HANDOFF_TOP_GDS)
+$(HANDOFF_TOP)/vre_top.v:    $(HANDOFF_TOP_NETLIST)
+$(HANDOFF_TOP)/vre_top.spef: $(HANDOFF_TOP_SPEF)
+
+# ----------------------------------------------------------------------------
+# Top LEF and Liberty
+# ----------------------------------------------------------------------------
+
+# One corner a session, with the tile's view of that corner, because with
+# several corners loaded the fast view gets the slow clock-to-output.
+HANDOFF_TOP_RUN = $(TOP_FLOW) WORK_HOME=$(HANDOFF_WORK) run \
+                  RUN_SCRIPT=$(CURDIR)/flow/vre_top/top_views.tcl \
+                  VIEW_ODB=$(HANDOFF_TOP_ODB) VIEW_SPEF=$(HANDOFF_TOP_SPEF) \
+                  VIEW_SDC=$(CURDIR)/flow/vre_top/top_views.sdc
+
+# A SPEF node that the timer cannot place (STA-1652) leaves its net without
+# parasitics, so a session that reports one fails.
+HANDOFF_TOP_LOGS = $(HANDOFF_WORK)/logs/asap7/vre_top/base
+
+HANDOFF_TOP_VIEW_INPUTS = $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_SPEF) $(TILE_VIEW_FILES) \
+                          flow/vre_top/top_views.tcl flow/vre_top/top_views.sdc
+
+$(HANDOFF_TOP)/vre_top_ss.lib $(HANDOFF_TOP)/vre_top.lef &: $(HANDOFF_TOP_VIEW_INPUTS)
+	mkdir -p $(@D)
+	$(HANDOFF_TOP_RUN) RUN_LOG_NAME_STEM=top_views_slow VIEW_CORNER=slow \
+	    VIEW_TILE_LIB=$(TILE_VIEWS)/vre_tile_ss.lib VIEW_LIB=$(HANDOFF_TOP)/vre_top_ss.lib \
+	    VIEW_LEF=$(HANDOFF_TOP)/vre_top.lef
+	! grep -m1 STA-1652 $(HANDOFF_TOP_LOGS)/top_views_slow.log
+	test -s $(HANDOFF_TOP)/vre_top_ss.lib
+	test -s $(HANDOFF_TOP)/vre_top.lef
+
+$(HANDOFF_TOP)/vre_top_tt.lib: $(HANDOFF_TOP_VIEW_INPUTS)
+	mkdir -p $(@D)
+	$(HANDOFF_TOP_RUN) RUN_LOG_NAME_STEM=top_views_typical VIEW_CORNER=typical \
+	    VIEW_TILE_LIB=$(TILE_VIEWS)/vre_tile_tt.lib VIEW_LIB=$@
+	! grep -m1 STA-1652 $(HANDOFF_TOP_LOGS)/top_views_typical.log
+	test -s $@
+
+$(HANDOFF_TOP)/vre_top_ff.lib: $(HANDOFF_TOP_VIEW_INPUTS)
+	mkdir -p $(@D)
+	$(HANDOFF_TOP_RUN) RUN_LOG_NAME_STEM=top_views_fast VIEW_CORNER=fast \
+	    VIEW_TILE_LIB=$(TILE_VIEWS)/vre_tile_ff.lib VIEW_LIB=$@
+	! grep -m1 STA-1652 $(HANDOFF_TOP_LOGS)/top_views_fast.log
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Constraints by mode
+# ----------------------------------------------------------------------------
+
+# The sign-off SDC of each mode is read on the final database at SS and
+# written out whole, so that the hand-off SDC needs no sourced file. Port
+# delays then carry the reference pin chosen at the mean clock arrival.
+HANDOFF_SDC_RUN = WORK_HOME=$(HANDOFF_WORK) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/mode_sdc.tcl
+
+$(HANDOFF_TILE)/vre_tile_%.sdc: $(HANDOFF_TILE_ODB) $(HANDOFF_TILE_SPEF) constraints/vre_tile_%.sdc \
+                                constraints/vre_tile_common.sdc /opt/signoff/sdc.tcl flow/vre_top/mode_sdc.tcl
+	mkdir -p $(@D)
+	$(TILE_FLOW) $(HANDOFF_SDC_RUN) RUN_LOG_NAME_STEM=tile_sdc_$* \
+	    MODE_ODB=$(HANDOFF_TILE_ODB) MODE_SPEF=$(HANDOFF_TILE_SPEF) \
+	    MODE_SDC=$(CURDIR)/constraints/vre_tile_$*.sdc MODE_OUTPUT=$@
+	test -s $@
+
+$(HANDOFF_TOP)/vre_top_%.sdc: $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_SPEF) $(TILE_VIEW_FILES) \
+                              constraints/vre_top_%.sdc constraints/vre_top_common.sdc \
+                              /opt/signoff/sdc.tcl flow/vre_top/mode_sdc.tcl
+	mkdir -p $(@D)
+	$(TOP_FLOW) $(HANDOFF_SDC_RUN) RUN_LOG_NAME_STEM=top_sdc_$* \
+	    MODE_ODB=$(HANDOFF_TOP_ODB) MODE_SPEF=$(HANDOFF_TOP_SPEF) \
+	    MODE_SDC=$(CURDIR)/constraints/vre_top_$*.sdc MODE_OUTPUT=$@
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Check and manifest
+# ----------------------------------------------------------------------------
+
+# The manifest is written only once every file is present, no view is older
+# than its database, and the views of each level agree.
+$(HANDOFF_MANIFEST): $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) scripts/check_handoff.py
+	python3 scripts/check_handoff.py --folder $(HANDOFF_DIR) \
+	    --level vre_tile=$(HANDOFF_TILE_ODB) --level vre_top=$(HANDOFF_TOP_ODB) --manifest $@
+
+# ----------------------------------------------------------------------------
+# Development on a global-routed top
+# ----------------------------------------------------------------------------
+
+# The global-routed top has no GDS, so its hand-off stops at that missing
+# file. Its SPEF and netlist are estimated from the global routes.
+HANDOFF_DEV_DIR  = $(CURDIR)/build/handoff_dev
+HANDOFF_DEV_ODB ?= $(CURDIR)/build/dev/5_1_grt.odb
+HANDOFF_DEV_SPEF = $(HANDOFF_DEV_DIR)/estimate/vre_top.spef
+HANDOFF_DEV_V    = $(HANDOFF_DEV_DIR)/estimate/vre_top.v
+
+$(HANDOFF_DEV_SPEF) $(HANDOFF_DEV_V) &: $(HANDOFF_DEV_ODB) $(TILE_VIEW_FILES) flow/vre_top/grt_parasitics.tcl
+	mkdir -p $(@D)
+	$(TOP_FLOW) WORK_HOME=$(HANDOFF_DEV_DIR)/work run RUN_SCRIPT=$(CURDIR)/flow/vre_top/grt_parasitics.tcl \
+	    RUN_LOG_NAME_STEM=grt_parasitics ESTIMATE_ODB=$(HANDOFF_DEV_ODB) \
+	    ESTIMATE_SPEF=$(HANDOFF_DEV_SPEF) ESTIMATE_NETLIST=$(HANDOFF_DEV_V)
+	test -s $(HANDOFF_DEV_SPEF)
+	test -s $(HANDOFF_DEV_V)
+
+HANDOFF_DEV = HANDOFF_DIR=$(HANDOFF_DEV_DIR) HANDOFF_TOP_ODB=$(HANDOFF_DEV_ODB) \
+              HANDOFF_TOP_SPEF=$(HANDOFF_DEV_SPEF) HANDOFF_TOP_NETLIST=$(HANDOFF_DEV_V) \
+              HANDOFF_TOP_GDS=$(HANDOFF_DEV_DIR)/estimate/vre_top.gds
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff handoff-views handoff-dev handoff-dev-views
+
+handoff: $(HANDOFF_MANIFEST)
+
+handoff-views: $(filter-out %.gds,$(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES))
+
+handoff-dev: $(HANDOFF_DEV_SPEF)
+	$(MAKE) handoff $(HANDOFF_DEV)
+
+handoff-dev-views: $(HANDOFF_DEV_SPEF)
+	$(MAKE) handoff-views $(HANDOFF_DEV)
+
+# ============================================================================
+# Full sign-off run
+# ============================================================================
+
+# Each level is built from its checkout to GDS and judged whole. The tile's
+# run goes to the folder that the top's configuration reads as the macro's
+# report. The tile views are written again after the tile run, so that the
+# top is built on the views of the final tile.
+TOP_SIGNOFF_OUT ?= build/signoff/vre_top
+SIGNOFF_RESULTS  = build/signoff/results.txt
+SIGNOFF_JUDGED   = tile-signoff top-signoff tile-checks top-checks flat-timing clock-insertion four-state
+
+.PHONY: top-signoff signoff
+
+# The command exits 0 on SIGNOFF OPEN as well, so the step reads the
+# verdict from its report: only PASS passes.
+top-signoff: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/vre_top.toml -j $(NUM_CORES) --out $(TOP_SIGNOFF_OUT)
+	python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print("verdict", v); sys.exit(v != "PASS")' \
+	    $(TOP_SIGNOFF_OUT)/report.json
+
+# A build step that fails stops the run, since nothing after it can be
+# judged. The judging steps (both sign-off runs and the own checks) all
+# run, each with its verdict in the results file, and the run fails after
+# them if any failed. The hand-off views are written only when all passed.
+signoff:
+	$(MAKE) tile-final || { echo "make signoff: tile build failed"; exit 1; }
+	$(MAKE) top-views || { echo "make signoff: tile views failed"; exit 1; }
+	$(MAKE) top-gds || { echo "make signoff: top build failed"; exit 1; }
+	mkdir -p $(dir $(SIGNOFF_RESULTS))
+	rm -f $(SIGNOFF_RESULTS)
+	for step in $(SIGNOFF_JUDGED); do \
+	    if $(MAKE) $$step TILE_SIGNOFF_OUT=build/signoff/vre_tile_full TOP_SIGNOFF_OUT=build/signoff/vre_top_full; \
+	    then echo "$$step PASS" >> $(SIGNOFF_RESULTS); else echo "$$step FAIL" >> $(SIGNOFF_RESULTS); fi; \
+	done
+	cat $(SIGNOFF_RESULTS)
+	! grep -q FAIL $(SIGNOFF_RESULTS) || { echo "make signoff: a judging step failed"; exit 1; }
+	$(MAKE) handoff || { echo "make signoff: hand-off views failed"; exit 1; }
+	@echo "make signoff: every step passed"
