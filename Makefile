@@ -45,12 +45,15 @@ TILE_CELL_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 # stamp is rewritten only when one of them changes, so a checkout laid anew
 # over the cached build reruns nothing, and an edit reruns the stages that
 # read the file and those after them. The lines run under make -n too, so
-# that a dry run shows what would be rebuilt.
+# that a dry run shows what would be rebuilt. Each make writes its own
+# temporary file, because two makes in one tree (a check beside a build)
+# once wrote into the same file and left a stamp that listed no input.
 define tile_stamp
 	+@mkdir -p $(@D)
-	+@cd $(CURDIR) && sha256sum $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^)) > $@.new
-	+@echo '$(1)' >> $@.new
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	+@new=$@.$$$$.new; \
+	  (cd $(CURDIR) && sha256sum $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^))) > $$new && \
+	  echo '$(1)' >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 .PHONY: FORCE
@@ -309,6 +312,9 @@ $(TOP_STAMPS)/route.sha256: flow/vre_top/route.mk flow/vre_top/pre_grt.tcl \
                             flow/vre_top/route_eco.tcl FORCE
 	$(call tile_stamp)
 
+$(TOP_STAMPS)/route_flip.sha256: flow/vre_top/route_flip.tcl FORCE
+	$(call tile_stamp)
+
 $(TOP_STAMPS)/gds.sha256: $(wildcard $(TILE_DATABASE_DIR)/6_final.gds) FORCE
 	$(call tile_stamp)
 
@@ -355,8 +361,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha256
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha256
 	$(TOP_FLOW) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell
+
+# The ECO stage on the routed database mirrors the cells at the router's
+# last markers and routes their nets again (route_flip.tcl). Its database
+# takes the place of the filled one as the routed stage.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/route_flip.sha256
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_flip.tcl RUN_LOG_NAME_STEM=5_4_route_flip \
+	    TOP_FLIP_ITERATIONS=10
+	cp $(TOP_RESULTS)/5_4_route_flip.odb $@
+	$(TOP_FLOW) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
