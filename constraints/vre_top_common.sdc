@@ -104,13 +104,17 @@ set resets [get_ports {rst_core_n rst_apb_n}]
 set_input_delay {*}$core 0 [get_ports rst_core_n]
 set_input_delay {*}$apb  0 [get_ports rst_apb_n]
 
-# The first stage of each reset synchronizer. In test mode the pins also
-# drive the resets directly, past their synchronizers (the scan bypass), and
-# those paths are timed as data in the shift mode's clocks.
-set reset_synchronizers [get_pins {u_core_reset.u_sync.first_stage*/D u_apb_reset.u_sync.first_stage*/D u_apb_core_reset.u_sync.first_stage*/D}]
+# Every path from a reset pin is bounded to one period of the core clock of
+# the mode. In test mode the pins drive the resets directly, past their
+# synchronizers (the scan bypass), and the shift mode bounds those paths at
+# its own period; the functional mode blocks them by case analysis.
+set_max_delay -ignore_clock_latency -from $resets $core_period
 
-# Each reset pin enters two-stage synchronizers, so its wire to them is bounded to one core period.
-set_max_delay -ignore_clock_latency -from $resets -to $reset_synchronizers $core_period
+# The wire from each reset pin to the first stage of its synchronizers is
+# bounded to the functional core period (889 ps) in every mode, since it
+# is the same wire.
+set reset_synchronizers [get_pins {u_core_reset.u_sync.first_stage*/D u_apb_reset.u_sync.first_stage*/D u_apb_core_reset.u_sync.first_stage*/D}]
+set_max_delay -ignore_clock_latency -from $resets -to $reset_synchronizers 889
 
 # A synchronizer samples its reset pin at any time, so the pin has no hold check.
 set_false_path -hold -from $resets

@@ -76,6 +76,35 @@ scheme = "synchroniser"
 from   = ["u_apb_slave.request_toggle", "u_apb_core_port.acknowledge_toggle"]
 reason = "toggle handshake of the control port"
 
+# The core end captures the held request when its synchronized request
+# toggle changes, and the APB end takes the held response when its
+# synchronized acknowledge changes (specification, section 5.2).
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.request_address", "u_apb_slave.request_write_data", "u_apb_slave.request_write"]
+to     = ["u_apb_core_port.access_address", "u_apb_core_port.access_write_data", "u_apb_core_port.access_write"]
+reason = "address, write data and direction held in the APB domain from the request toggle until the acknowledge returns, captured once the synchronized request has changed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_core_port.response_read_data", "u_apb_core_port.response_error"]
+to     = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "read data and error flag held in the core domain from the acknowledge toggle until the next request, taken once the synchronized acknowledge has changed"
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers sit at word addresses, so the byte address's bits 1:0 are ignored (interface, section 1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable field lies above bit 23, and bits not listed ignore writes (interface, section 4.1)"
+
 # ============================================================================
 # Scan
 # ============================================================================
