@@ -383,7 +383,10 @@ is needed. Each tile has 4 chains of about 590 flops. The top's own flops
 form 7 chains in the core domain and 1 in the APB domain. No chain holds
 more than 800 flops. Every clock gate has its test enable driven by
 ``scan_en`` or ``test_mode``. In test mode the reset synchronizers are
-bypassed, so the reset pins reach the flops directly.
+bypassed, so the reset pins reach the flops directly. The constraints bound
+each reset pin's wire to the first stage of its synchronizers to one core
+period in both modes. The bypass is blocked in the functional mode and is
+timed as data at the shift clocks in the shift mode.
 
 6. Verification
 ===============
@@ -536,3 +539,14 @@ Port                         Dir     Top budget  Tile budget
 ``busy``                     out     445 ps
 ``apb_*``                    in/out  4.0 ns
 ===========================  ======  ==========  ===========
+
+9. RTL freeze
+=============
+
+The RTL of both levels is frozen from the commit that declares this
+section. The bench's line and branch coverage reached 100% and 100% and
+runs in continuous integration, and the first full pass of both levels
+through layout called for no RTL change. A later change to any file under
+``rtl/`` needs a reason from a report (a sign-off or flow report naming the
+path or item), a review finding, or a failing test, and its commit message
+names that reason.

@@ -27,6 +27,7 @@ vre_tile_route 5       GDS             +36.9     0         +9.6       0         
 vre_top_trial          global place    -1.3      -1.3      +3.6       not run   not run        2,607.7
 vre_top_route 1        global route    -7.3      -42.5     +18.3      287       not run        2,704.1
 vre_top_route 2        detailed route  +2.7      0         not read   0         1 (router)     3,428
+vre_top_route 3        GDS             -71.4     -1,790    -3.9       0         16,554         3,027.7
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -34,4 +35,8 @@ placed tile, and its cell area leaves the tiles out. Run 1 of the top
 reached the clock tree, and its global route stopped with 287 overflowing
 edges (``vre_top_route.rst``). Run 2 routed globally with no overflow, and
 its detailed route was still at one router violation after four hours, so it has no
-routed database yet. Its setup figure is read at global route.
+routed database yet. Its setup figure is read at global route. Run 3 reached
+GDS with its whole sign-off run; its figures are those of sign-off on the
+routed top with extracted parasitics, its DRC markers are the deck's V6.S.1-2-3
+(16,548) and V1.S.3 (6), and its cell area is the top's own cells without the
+tiles.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. vre_top_route.rst  Top from placement to global routing, first tries
+.. vre_top_route.rst  Top from placement to GDS, runs 1 to 3
 .. ============================================================================
 
 =========================================
-Top from placement to global routing
+Top from placement to GDS
 =========================================
 
 1. Placement and clock tree
@@ -116,3 +116,164 @@ at the tile inputs and at the broadcast port registers.
 - The top then gets its GDS and its first whole sign-off run, with the
   flat timing, insertion delay, IR drop and scan shift checks on its final
   netlist.
+
+5. Run 3: routed to GDS and judged whole
+========================================
+
+Run 3 was built with the flow of commit ``e18869a`` (make ``tile-final``,
+``top-views`` and ``top-gds``, 8 threads), on views written from the
+routed tile of sign-off run 5, which this build reproduced to the same
+figures. Against run 2 it changed:
+
+- The trunk's buffers and their output nets no longer share names (the
+  nets end in ``_out``), so Icarus reads the top's netlist and OpenSTA
+  keeps every SPEF node.
+- The flow SDC holds the scan reset bypass from ``rst_core_n`` out of
+  setup repair. Repair at global routing then ended at +0.7 ps with the
+  flow SDC (run 2: -54.3 ps over 412 endpoints, all on the bypass).
+- Detailed routing stops after 40 passes. Three rounds of rip-up and
+  reroute followed in the same step (``route_eco.tcl``, 32 minutes), and
+  an ECO stage on the routed database (``route_flip.tcl``) follows them.
+
+Global routing ended with no overflow (485,274 um of wire). After the
+tree, the tile flops sat -3.1 ps from the top's flops (3 root and 7 leaf
+delay buffers). Detailed routing came down from 17,822 violations after
+its first pass to one by the 31st::
+
+    violation type: Metal Spacing
+        srcs: net:_04157_ net:VSS
+        bbox = (215.1920, 146.5930) - (215.2080, 146.6270) on Layer M3
+
+The marker lies at the D pin of ``u_status.g_drop_count[13].count[2]``,
+under the grid's via stack at a rail. The three rip-up rounds routed the
+same net into the same marker. The ECO stage mirrored the flop in its site
+and routed its five nets again::
+
+    route_flip: u_status.g_drop_count\[13\].count\[2\]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L R0 to MY
+    route_flip: 5 nets routed again: clknet_2_1__leaf_u_status.g_drop_count\[13\].count_clk _01403_ _01410_ net7835 _04157_
+    route_flip: 0 markers after the ECO
+
+Detailed routing with the rip-up rounds took 1 h 38 min on 8 threads, the
+ECO stage about 12 minutes. The final report and GDS merge with the 16
+routed tiles followed.
+
+.. image:: vre_top_route.png
+
+5.1 Whole sign-off run
+----------------------
+
+``signoff run signoff/vre_top.toml --record`` ran on the routed top with
+the constraints and configuration of commit ``601480b``, which bound the
+reset pins by each mode's core period and list the held APB buses and the
+unread APB inputs. Those changes touch no path that the flow times
+differently, so the layout was not built again for them. The run ends
+SIGNOFF FAIL; its figures are recorded in ``runs/signoff.csv``::
+
+    FAIL  slack        27 of 30 items passed
+        fail setup/func/SS: -0.071382 ns (at least 0), u_apb_core_port.access_address[2]$_DFF_P_/QN to u_status.ovf_word[9]$_SDFF_PN0_/D; 50 of 9780 endpoints miss, by 1.79 ns in all
+        fail hold/func/FF: -0.003855 ns (at least 0), u_result_buffer.step[2]$_SDFFE_PN0P_/QN to u_result_buffer.res_tag[7]$_DFF_P_/D; 3 of 9738 endpoints miss, by 0.00764 ns in all
+    FAIL  electrical   6 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst place4606/A 0.3588 ns (at most 0.32)
+        fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[69], scan_out[70]
+    FAIL  ir           1 of 2 items passed
+        fail drop/VSS: 1.721 % (at most 1.5), 12 mV at clkload0 (191.376, 144.99)
+    FAIL  drc          3 of 5 items passed
+        fail rule/V1.S.3: 6 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' at (1.61, 147.44) in vre_top, (1.61, 148.52) in vre_top, (0.82, 140.65) in vre_top and 3 more; stock blocks have none
+        fail rule/V6.S.1-2-3: 16548 of 'Min. spacing between V6 : 45nm' at (87.10, 152.01) in vre_top, (86.97, 151.47) in vre_top, (87.03, 150.39) in vre_top and 16545 more; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+        note: the deck ran on 192 of the die's 960 windows; --seed draws others
+    SIGNOFF FAIL vre_top (not signed off): 25 passed; failed: ir, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The DRC counts are those of the 192 windows that the deck ran on, a fifth
+of the die, so the whole die holds more. The run took 40 minutes on 5
+threads, most of it in the deck.
+
+Every other check passed, among them lvs, equiv, rtl, gatesim, bench,
+coverage, mutants, crossings, structure, clocks, exceptions, constrained,
+sdc, power, grid, routing, placement and macros. The first whole run on
+the same layout, before commit ``601480b``, had also failed structure (10
+unread APB inputs), crossings (68 unlisted crossings of the held buses),
+constrained and sdc (the reset pins timed against a clock with their hold
+cut).
+
+The worst setup path starts at a flop behind the APB capture clock gate in
+the core domain, whose clock arrives at 501.7 ps, and ends at an ungated
+status flop whose clock arrives at 387.0 ps. The 115 ps between the two
+branches of the routed tree, and a decode with slews up to 248 ps, take
+the path 71.4 ps past the period. At global routing the same path met
+timing on estimated wires.
+
+5.2 Own checks on the routed top
+--------------------------------
+
+Made with ``make flat-timing clock-insertion top-checks handoff`` on the
+run 3 layout and the constraints of commit ``601480b``.
+
+=======================================  ==================================  ==========  =======
+Check                                    Result                              Limit       Verdict
+=======================================  ==================================  ==========  =======
+Flat timing, func, SS                    setup -71.4 ps, hold +21.6 ps       0           fail
+Flat timing, func, FF                    setup +220.0 ps, hold -3.9 ps       0           fail
+Flat timing, shift, SS                   setup +311.3 ps, hold +22.2 ps      0           pass
+Flat timing, shift, FF                   setup +533.6 ps, hold -3.9 ps       0           fail
+Insertion, pin to every flop, SS         386.4 to 511.7 ps                   595 ps      pass
+Insertion, pin to every flop, FF         229.9 to 330.2 ps                   595 ps      pass
+Skew across all tile flops, SS and FF    48.2 ps and 33.3 ps                 100 ps      pass
+SLVT share, top's own cells              6.94% (1,431 of 20,627)             35%         pass
+SLVT share, whole block                  19.35% (68,839 of 355,827)          35%         pass
+Spine utilization                        65.1% (2,699.6 of 4,147.2 um2)      56 to 70%   pass
+Scan shift, 72 chains, final netlists    every chain shifts, inverted        all         pass
+Hand-off views, both levels              18 files, views agree               all         pass
+=======================================  ==================================  ==========  =======
+
+Flat timing reads the top's and the tiles' final netlists with each
+level's extracted SPEF (``read_spef -path`` for each of the 16 tiles) and
+finds the same worst setup and hold paths as sign-off, which reads the
+tile through its Liberty views. Each of the own checks was also run once
+on a bad input on this layout, and each failed:
+
+- flat timing with 20 ps of setup uncertainty (``tests/cases/flat_low_uncertainty.sdc``):
+  ``FAIL constraints: clk_core setup uncertainty below 25 ps``;
+- flat timing with a tile SPEF missing one clock net (``tests/cases/flat_spef_drop_net.py``):
+  ``FAIL parasitics: 16 drivers with loads unannotated``;
+- spine utilization with 2,000 buffers added (``tests/cases/spine_crowded.py``):
+  ``FAIL spine utilization 77.8% outside 56 to 70%``;
+- scan shift with one chain left out of the report (``tests/cases/scan_missing_chain.rpt``):
+  ``FAIL vre_top has 72 scan inputs, the reports give 71 chains``;
+- SLVT share on three copies of a block two-thirds SLVT, and the hand-off
+  view check on a fast view that carries the slow delays, both in CI.
+
+``make signoff`` was not run as one invocation: the same make targets ran
+one after another (``tile-final``, ``tile-signoff``, ``top-views``,
+``top-gds``, the top's sign-off run, the own checks and ``handoff``). A
+make of the top now rebuilds it from synthesis, since the constraints of
+commit ``601480b`` are inputs of every top stage.
+
+5.3 What the run taught
+-----------------------
+
+- Two makes in one tree once wrote the same stamp file together, and the
+  top was rebuilt from synthesis. It came out byte for byte the same
+  (``5_1_grt.odb``), and each make now writes its own temporary file.
+- The three rip-up rounds in the routing step cost 32 minutes and fixed
+  nothing; the ECO stage fixed the marker in one round.
+- A trial of timing repair on the routed database (extraction, slew,
+  setup and hold repair, legalization and routing of the changed nets)
+  brought the flow's own figures from -71.4 ps setup and -3.0 ps hold to
+  +10.1 ps and +10.0 ps on estimated wires, but its detailed route stopped
+  on a broken net (``checkConnectivity break, net lane_force[426]``), so
+  it is not part of the flow.
+
+6. Next
+=======
+
+- Close setup on the routed top: balance the gated APB capture branch
+  against the ungated status flops, or repair on the routed database once
+  the ECO route keeps every net whole; hold by raising the flow's margin
+  above the 10 ps that left -3.9 ps at FF.
+- A port buffer on each scan output whose last flop also feeds logic
+  (``scan_out[69]``, ``scan_out[70]``), and a slew margin that covers
+  ``place4606/A``.
+- V6 spacing in the grid's M6 to M7 via arrays: a wider ``-cut_pitch``.
+- VSS drop of 1.72% at the clock buffers in the spine: more straps or vias
+  there.
+- The rip-up rounds in the routing step go, leaving the ECO stage.

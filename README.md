@@ -10,7 +10,7 @@ pipelined adder tree into 60-bit totals and streams them on a valid/ready
 link. The control port is APB on its own 100 MHz clock. The block has no
 macro and no SRAM. Throughput is 16 pairs a cycle, 18.0 G pairs/s.
 
-![Top after global placement: 16 tiles in four rows, the spine between rows 2 and 3](runs/vre_top_gpl.png)
+![Top after routing (run 3): 16 tiles in four rows, the spine between rows 2 and 3](runs/vre_top_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review in `doc/design_review.rst` and the
@@ -19,51 +19,61 @@ test plan in `doc/verification.rst`.
 ## Status
 
 The tile is signed off: its whole `signoff` run passes (SIGNOFF PASS,
-tile run 5 in `runs/vre_tile_route.rst`). The top has been placed and given
-its clock tree on views of the routed tile. Its global route now ends with
-no overflow, but its detailed route was still at one router violation (M3
-spacing) after four hours, so the top has no routed database, GDS or sign-off run yet
-(`runs/vre_top_route.rst`, run 2). The block as a whole is **not signed
-off**. Its open items are listed under "Open" below and in
-`signoff/pending`.
+tile run 5 in `runs/vre_tile_route.rst`, built again from a clean build
+folder in top run 3 with the same figures). The top is routed to GDS with
+its 16 routed tiles merged, and its whole `signoff` run has been made
+(top run 3 in `runs/vre_top_route.rst`). That run ends **SIGNOFF FAIL**
+on four checks: slack (setup -71.4 ps at SS, hold -3.9 ps at FF),
+electrical (one slew, two scan outputs without a port buffer), ir (VSS
+drop 1.72% against 1.5%) and drc (V6 spacing in the grid's via arrays).
+The block as a whole is **not signed off**. Its open items are listed
+under "Open" below and in `signoff/pending`.
 
-The figures below come from the runs named: the tile's from the flow of commit `fc5e904`, the top's from the scripts of commit `91cfa63` (run 1) and `0722369` (run 2).
+The RTL of both levels is frozen (specification, section 9): a later RTL
+change needs a reason from a report, a review finding or a failing test.
+
+The figures below come from the runs named: the tile's from the flow of
+commit `fc5e904`, the top's run 1 and 2 from commits `91cfa63` and
+`0722369`, and top run 3 from the flow of commit `e18869a` with the
+constraints and sign-off configuration of commit `601480b`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact totals over a sustained workload | every total exact | 12 of 12 bench runs pass | `signoff --only bench`, both levels |
+| Function, bit-exact totals over a sustained workload | every total exact | 16 of 16 bench items pass (top), 15 of 15 (tile) | top run 3, tile run 5 |
 | Lanes | 12 to 16 | 16 | bench `workload` |
 | Pairs per lane per cycle | 1.0 | 16 pairs a cycle at 16 lanes (1.0) | bench `workload` |
-| Throughput | 18.0 G pairs/s | 18.0 G pairs/s | bench `workload`, 889 ps |
+| Throughput | 18.0 G pairs/s | 17.998 G pairs/s | top run 3 |
 | Stall to freeze, release | at most 4 cycles | 2 and 2 cycles | bench `stall_latency` |
-| Line and branch coverage | 90% | 100% and 100% | tile run 5 |
-| Mutants caught, all and control | 85%, 70% | 100%, 100% (top); 100%, 95% (tile) | top `--only mutants`; tile run 5 |
+| Line and branch coverage | 90% | 100% and 100% | top run 3, tile run 5; in CI |
+| Mutants caught, all and control | 85%, 70% | 100%, 100% (top); 100%, 95% (tile) | top run 3; tile run 5 |
 | Tile setup WNS at SS, 5% OCV, 25 ps uncertainty | 0 ps | +36.9 ps | tile run 5 (routed, extracted) |
 | Tile hold WNS, SS and FF | 0 ps | +9.6 ps (FF) | tile run 5 |
+| Top setup WNS at SS, routed | 0 ps | **-71.4 ps** (50 endpoints, TNS -1.79 ns) | top run 3, sign-off and flat timing |
+| Top hold WNS, SS and FF, routed | 0 ps | **-3.9 ps** at FF (3 endpoints) | top run 3, sign-off and flat timing |
 | Tile clock pin to flop, SS | 270 ps budget | 152 to 206 ps | tile run 5 |
-| Tile skew | 100 ps across all tiles | 28.0 ps in one tile | tile run 5 |
-| Top placed WNS at SS | -45 ps (placement) | +54.9 ps after detailed placement, -7.3 ps after the clock tree (run 1); +2.7 ps at global route (run 2) | `runs/vre_top_route.rst` |
-| Top global route overflow | 0 | 0 (run 2; 287 in run 1) | `runs/vre_top_route.rst` |
-| Insertion delay, pin to every flop of both levels | 595 ps | 423.8 ps (estimate: placed top, placed tile views) | `runs/vre_top_route.rst` |
-| Skew across all tiles | 100 ps | 49.7 ps (same estimate); routed top not measured | `runs/vre_top_route.rst` |
+| Insertion delay, pin to every flop of both levels | 595 ps | 386.4 to 511.7 ps at SS, 229.9 to 330.2 ps at FF | top run 3, flat |
+| Skew across all tiles | 100 ps | 48.2 ps at SS, 33.3 ps at FF | top run 3, flat |
 | Static IR drop, tile share | 0.5% | 0.16% | tile run 5 |
-| Static IR drop, top share | 1.5% | not measured yet | open |
-| SLVT share of cells | 35% | 20.11% (routed tile); 19.40% (top after the clock tree, with 16 routed tiles) | `runs/vre_tile_checks.rst` |
-| Starting utilization, tile and spine | 58% | 58.0% and 57.5% | tile and top trials |
+| Static IR drop, top share | 1.5% | VDD passes; **VSS 1.72%** | top run 3 |
+| SLVT share of cells | 35% | 20.11% (tile), 6.94% (top's own cells), 19.35% (whole block) | tile run 5, top run 3 |
+| Starting utilization, tile and spine | 58% | 58.0% and 57.5%; spine 65.1% after routing | tile and top trials, top run 3 |
 | Gated tile flops | 85% | 99.07% (2,341 of 2,363 on the routed tile's netlist) | `runs/vre_tile_checks.rst` |
-| Scan chains | at most 800 flops | 590 to 591 (tile), 445 to 448 and 75 (top) | tile and top placement |
-| DRC, LVS, antennas, routing | clean | clean | tile run 5 |
+| Scan chains | at most 800 flops | 590 to 591 (tile), 442 to 452 and 75 (top); all 72 shift on the final netlists | top run 3 |
+| DRC | clean | tile clean; top **16,548 V6.S.1-2-3 and 6 V1.S.3** markers | tile run 5, top run 3 |
+| LVS, routing, antennas | clean | clean at both levels (the kit has no antenna rules) | tile run 5, top run 3 |
 
 ## Open
 
-- The top's detailed routing (one M3 spacing violation left by the router),
-  GDS and whole sign-off run. The flow SDC still times the scan reset
-  bypass at the core clock, which sends setup repair after false paths.
-- Flat timing across the hierarchy, insertion delay and skew on the routed
-  top at SS and FF, and the top's IR drop.
-- Scan shift through the top's chains on its final netlist (the tile's four
-  chains shift correctly on its final netlist).
-- Liberty, LEF and netlist hand-off views from the routed levels.
+- Top setup (-71.4 ps) and hold (-3.9 ps) on the routed database: the
+  gated APB capture branch of the core tree arrives 115 ps after the
+  ungated status flops.
+- Top slew at one pin, and port buffers on `scan_out[69]` and
+  `scan_out[70]`.
+- Top VSS drop of 1.72% (limit 1.5%) at the clock buffers in the spine.
+- Top DRC: V6 spacing in the grid's M6 to M7 via arrays, V1 corner
+  spacing at the west edge.
+- `make signoff` as one invocation from a clean checkout: top run 3 ran
+  its targets one after another.
 
 ## Tools
 
@@ -82,8 +92,9 @@ It runs `make ci`, which runs `scripts/ci_steps.sh`: the lock, the model's
 self-test, `signoff --only lock,design,bench,coverage,mutants` on the top and
 `lock,design,bench` on the tile, the tile flow through global placement,
 the floorplan and scan check (and its failure on a bad settings file),
-`signoff --early` on the placed tile and on the top's synthesized netlist.
-It prints `N passed, N failed` and takes about 20 minutes.
+the SLVT and hand-off view checks on their bad inputs, and `signoff
+--early` on the placed tile and on the top's synthesized netlist. It prints
+`N passed, N failed` and takes about 20 minutes.
 
 ## Build
 
@@ -93,6 +104,12 @@ It prints `N passed, N failed` and takes about 20 minutes.
 | `make tile-signoff` | the tile's whole sign-off run |
 | `make top-views` | the tile's LEF and Liberty at SS, TT and FF, one corner a session |
 | `make top-report` | the top from RTL through global placement, with its timing report |
+| `make top-gds` | the top from RTL to GDS in `build/vre_top`, with the tile's routed GDS merged |
+| `make top-signoff` | the top's whole sign-off run |
+| `make flat-timing`, `make clock-insertion` | flat timing of both levels' final netlists and SPEF, and insertion and skew |
+| `make tile-checks`, `make top-checks` | SLVT share, gated flops, spine utilization and scan shift on the final netlists |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of both levels, with a manifest |
+| `make signoff` | all of the above from a clean checkout; fails unless every judging step passes |
 | `make four-state` | the Icarus check that no control output is unknown after reset |
 
 Each stage reruns when the content of its inputs changes, so a fresh
