@@ -308,8 +308,7 @@ $(TOP_STAMPS)/cts.sha256: flow/vre_top/cts.mk flow/vre_top/pre_cts.tcl flow/vre_
 	$(call tile_stamp)
 
 $(TOP_STAMPS)/route.sha256: flow/vre_top/route.mk flow/vre_top/pre_grt.tcl \
-                            flow/vre_top/legalize.tcl flow/vre_top/layer_rc.tcl \
-                            flow/vre_top/route_eco.tcl FORCE
+                            flow/vre_top/legalize.tcl flow/vre_top/layer_rc.tcl FORCE
 	$(call tile_stamp)
 
 $(TOP_STAMPS)/route_flip.sha256: flow/vre_top/route_flip.tcl FORCE

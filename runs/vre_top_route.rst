@@ -132,7 +132,7 @@ figures. Against run 2 it changed:
   setup repair. Repair at global routing then ended at +0.7 ps with the
   flow SDC (run 2: -54.3 ps over 412 endpoints, all on the bypass).
 - Detailed routing stops after 40 passes. Three rounds of rip-up and
-  reroute followed in the same step (``route_eco.tcl``, 32 minutes), and
+  reroute followed in the same step (a hook script, 32 minutes), and
   an ECO stage on the routed database (``route_flip.tcl``) follows them.
 
 Global routing ended with no overflow (485,274 um of wire). After the
@@ -279,3 +279,7 @@ commit ``601480b`` are inputs of every top stage.
 - VSS drop of 1.72% at the clock buffers in the spine: more straps or vias
   there.
 - The rip-up rounds in the routing step go, leaving the ECO stage.
+
+The flow for run 4 already drops the rip-up rounds, raises the hold margin
+of repair from 10 to 20 ps and the slew margin from 20% to 30%; run 4 has
+not been made yet, so no figure above comes from those settings.

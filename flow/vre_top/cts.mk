@@ -41,5 +41,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC_FILE           = $(SDC_FILE)
 
-export HOLD_SLACK_MARGIN  = 10
+# A margin of 10 ps left -3.9 ps of hold at FF on the routed top (run 3).
+export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 0

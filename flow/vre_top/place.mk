@@ -18,7 +18,8 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/legalize.tcl
 # vertical swaps), so it is not run.
 export ENABLE_DPO = 0
 
-# Repair before routing leaves a fifth of each slew and load limit for the
-# extracted wires.
-export SLEW_MARGIN = 20
+# Repair before routing leaves 30% of each slew limit and a fifth of each
+# load limit for the extracted wires (with 20%, one pin of run 3 reached
+# 0.359 ns on its routed wire against 0.32 ns).
+export SLEW_MARGIN = 30
 export CAP_MARGIN  = 20

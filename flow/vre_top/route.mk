@@ -12,13 +12,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 
 # Run 2 of the top came down to one marker by the 34th pass of detailed
 # routing and then spent over four hours on passes over stubborn tiles
-# without clearing it. The router now stops after 40 passes, and the nets at
-# the markers that remain are routed again from their guides by a scripted
-# rip-up and reroute, in rounds of a few passes.
+# without clearing it, so the router stops after 40 passes. In run 3, three
+# rounds of rip-up and reroute of the nets at the last marker then cost 32
+# minutes and fixed nothing, while the ECO stage on the routed database
+# (route_flip.tcl) fixed it in one round, so that stage alone follows.
 export DETAILED_ROUTE_END_ITERATION = 40
-export POST_DETAIL_ROUTE_TCL        = $(TOP_FLOW_DIR)/route_eco.tcl
-export TOP_ECO_ROUNDS               = 3
-export TOP_ECO_ITERATIONS           = 8
 
 # ----------------------------------------------------------------------------
 # Final report
