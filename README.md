@@ -35,7 +35,10 @@ change needs a reason from a report, a review finding or a failing test.
 The figures below come from the runs named: the tile's from the flow of
 commit `fc5e904`, the top's run 1 and 2 from commits `91cfa63` and
 `0722369`, and top run 3 from the flow of commit `e18869a` with the
-constraints and sign-off configuration of commit `601480b`.
+constraints and sign-off configuration of commit `601480b`. Commit
+`0036c6f` changed the top's repair margins and routing step for run 4,
+which has not been made yet, so `make` now builds a top that differs from
+run 3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
