@@ -28,6 +28,7 @@ vre_top_trial          global place    -1.3      -1.3      +3.6       not run   
 vre_top_route 1        global route    -7.3      -42.5     +18.3      287       not run        2,704.1
 vre_top_route 2        detailed route  +2.7      0         not read   0         1 (router)     3,428
 vre_top_route 3        GDS             -71.4     -1,790    -3.9       0         16,554         3,027.7
+vre_top_route 4        global route    +0.3      0         not read   0         not run        not read
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -39,4 +40,4 @@ routed database yet. Its setup figure is read at global route. Run 3 reached
 GDS with its whole sign-off run; its figures are those of sign-off on the
 routed top with extracted parasitics, its DRC markers are the deck's V6.S.1-2-3
 (16,548) and V1.S.3 (6), and its cell area is the top's own cells without the
-tiles.
+tiles. Run 4's figure is the flow's own at global routing.

@@ -280,6 +280,16 @@ commit ``601480b`` are inputs of every top stage.
   there.
 - The rip-up rounds in the routing step go, leaving the ECO stage.
 
-The flow for run 4 already drops the rip-up rounds, raises the hold margin
-of repair from 10 to 20 ps and the slew margin from 20% to 30%; run 4 has
-not been made yet, so no figure above comes from those settings.
+The flow for run 4 (commit ``0036c6f``) drops the rip-up rounds, raises
+the hold margin of repair from 10 to 20 ps and the slew margin from 20% to
+30%. No figure above comes from those settings. Run 4 had reached detailed
+routing when this record was written; at global routing it read, from the
+flow's own repair with the flow SDC::
+
+    post_cts: tile flops -3.7 ps from the top's flops after 3 root, 12 leaf and 0 tile delay buffers
+    [INFO RSZ-0032] Inserted 4379 hold buffers.
+    Total          4454059        757915           17.02%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 489314 um
+
+Setup at global routing ended at +0.3 ps. The hold margin doubled the hold
+buffers after the tree (4,379 against 2,040 in run 3).
