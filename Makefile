@@ -311,12 +311,13 @@ $(TOP_STAMPS)/route.sha256: flow/vre_top/route.mk flow/vre_top/pre_grt.tcl \
                             flow/vre_top/legalize.tcl flow/vre_top/layer_rc.tcl FORCE
 	$(call tile_stamp)
 
-$(TOP_STAMPS)/route_flip.sha256: flow/vre_top/route_flip.tcl FORCE
-	$(call tile_stamp)
+$(TOP_STAMPS)/route_flip.sha256: flow/vre_top/route_flip.tcl flow/vre_top/eco_route.tcl FORCE
+	$(call tile_stamp,TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS))
 
 $(TOP_STAMPS)/route_repair.sha256: flow/vre_top/route_extract.tcl flow/vre_top/route_repair.tcl \
-                                   flow/vre_top/route_eco.tcl flow/vre_top/legalize.tcl FORCE
-	$(call tile_stamp,TOP_ECO_ITERATIONS=10 40)
+                                   flow/vre_top/route_eco.tcl flow/vre_top/eco_route.tcl \
+                                   flow/vre_top/legalize.tcl FORCE
+	$(call tile_stamp,TOP_ECO_ITERATIONS=10 40 TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS))
 
 $(TOP_STAMPS)/gds.sha256: $(wildcard $(TILE_DATABASE_DIR)/6_final.gds) FORCE
 	$(call tile_stamp)
@@ -374,11 +375,15 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # nets that it touched (route_eco.tcl), or every signal net again if the
 # router stops on an untouched pin. The third mirrors the cells at any
 # marker that the second left. Its database takes the place of the filled
-# one as the routed stage.
-TOP_FLIP   = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_flip.tcl TOP_FLIP_ITERATIONS=10
+# one as the routed stage. Where the router of an ECO stage stops on a pin
+# without access point, that pin's net loses its wires too and the router
+# runs again, for at most five rounds (eco_route.tcl).
+TOP_ECO_ACCESS_ROUNDS = 5
+TOP_FLIP   = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_flip.tcl TOP_FLIP_ITERATIONS=10 \
+             TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS)
 TOP_REPAIR = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_repair.tcl
 TOP_ECO    = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_eco.tcl \
-             ECO_INPUT=5_5_route_repair_unrouted ECO_OUTPUT=5_5_route_repair
+             TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS) ECO_INPUT=5_5_route_repair_unrouted ECO_OUTPUT=5_5_route_repair
 
 $(TOP_RESULTS)/5_4_route_flip.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/route_flip.sha256
 	$(TOP_FLIP) RUN_LOG_NAME_STEM=5_4_route_flip ECO_INPUT=5_3_fillcell \

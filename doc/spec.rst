@@ -274,6 +274,13 @@ the block waits for good.
 Every control and status register is in the core domain. The APB slave in
 the ``clk_apb`` domain reaches them through a toggle handshake (section
 5.2). The register map is given in the interface specification, section 4.
+The core end copies the request into core flops on the edge that sees the
+synchronized request toggle, registers the address decode on the next
+edge, and runs the access on the edge after that. The decode stage was
+added because the address compare of every register, run in the cycle
+after the copy, missed setup by up to 80.5 ps on the routed top (top run
+5). An access still returns well within the 8 ``clk_apb`` cycles of the
+interface specification, section 4.3.
 
 - The group enables (reset value 4'b1111) decide which groups are summed.
   A write takes effect at T1 two edges after the register changes.

@@ -13,6 +13,7 @@
 # that remain are printed and left to sign-off's deck.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
 load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
 
 set block   [ord::get_db_block]
@@ -132,7 +133,7 @@ if {[llength $cells]} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $output -droute_end_iter $::env(TOP_FLIP_ITERATIONS) -verbose 1
+  eco_detailed_route -output_drc $output -droute_end_iter $::env(TOP_FLIP_ITERATIONS) -verbose 1
   set remaining [read_markers $output]
   puts "route_flip: [llength $remaining] markers after the ECO"
   foreach marker $remaining {
