@@ -560,3 +560,17 @@ through layout called for no RTL change. A later change to any file under
 ``rtl/`` needs a reason from a report (a sign-off or flow report naming the
 path or item), a review finding, or a failing test, and its commit message
 names that reason.
+
+Changes after the freeze:
+
+=======================  =====================================================
+Commit                   Change and its reason
+=======================  =====================================================
+``f5e6c37``              The core port runs each APB access one edge after the
+                         copy of the request, and the status block registers
+                         its address decode on that edge (section 3.9).
+                         Reason: top run 5's sign-off slack, setup -80.5 ps
+                         at SS in ``func``, 97 of 110 failing endpoints on
+                         the address compare from
+                         ``u_apb_core_port.access_address``.
+=======================  =====================================================

@@ -144,4 +144,15 @@ if {[llength $cells]} {
   }
 }
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+# Where the markers sit in crowded spots, the nets routed again can crowd
+# them further: on top run 5's routed database the stage turned 32 markers
+# into 449 in its ten passes. A round that leaves no fewer markers than it
+# found is therefore dropped, and the input database and its report are
+# passed on unchanged.
+if {[llength $cells] && [llength $remaining] >= [llength $markers]} {
+  puts "route_flip: [llength $remaining] markers left of [llength $markers], so the input database is kept"
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  file copy -force $input $output
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+}
