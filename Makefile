@@ -235,8 +235,18 @@ TOP_JSON    ?= $(CURDIR)/design.json
 TOP_CORES = 8
 
 # The platform assigns DONT_USE_CELLS outright, so the list is given on the
-# command line. DFFHQx4 is barred because it has no scan twin.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# command line. DFFHQx4 is barred because it has no scan twin. The
+# platform's *xp* pattern also bars the HB delay cells; it is spelt out here
+# by the families of the kit's xp cells (A2O1A1I, AOI, HA, INV, MAJI, NAND,
+# NOR, O2A1O1I, OAI, XNOR, XOR) to leave them free. With BUFx2 as the only hold buffer, the repair after
+# the tree put in 4,574 of them (487 on bcast_pos at the west pins, where
+# top run 5 kept most of its router markers and its worst drop), and the
+# repair after global routing found 1,920 endpoints short of hold again; a
+# trial with the HB cells free took 2,564 HB4xp67 (262 um2 against 333) and
+# found 26 endpoints at global routing.
+TOP_XP_FAMILIES = A HA INV MAJ NAND NOR O X
+TOP_DONT_USE = *x1p*_ASAP7* $(foreach family,$(TOP_XP_FAMILIES),$(family)*xp*_ASAP7*) \
+               SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
