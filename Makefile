@@ -244,9 +244,13 @@ TOP_CORES = 8
 # repair after global routing found 1,920 endpoints short of hold again; a
 # trial with the HB cells free took 2,564 HB4xp67 (262 um2 against 333) and
 # found 26 endpoints at global routing.
-TOP_XP_FAMILIES = A HA INV MAJ NAND NOR O X
-TOP_DONT_USE = *x1p*_ASAP7* $(foreach family,$(TOP_XP_FAMILIES),$(family)*xp*_ASAP7*) \
-               SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Synthesis keeps the platform's pattern, since ABC otherwise takes HB1xp67
+# as its buffer (498 of them in a trial), and only the repair stages after
+# it get the delay cells.
+TOP_XP_FAMILIES   = A HA INV MAJ NAND NOR O X
+TOP_DONT_USE      = *x1p*_ASAP7* $(foreach family,$(TOP_XP_FAMILIES),$(family)*xp*_ASAP7*) \
+                    SDF* ICG* DFFHQx4_ASAP7_75t_*
+TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
@@ -301,7 +305,7 @@ $(TILE_VIEW_FILES) &: flow/vre_top/tile_views.tcl flow/vre_top/tile_views.sdc
 $(TOP_STAMPS)/synth.sha256: $(TOP_JSON) $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) \
                             flow/vre_top/top_files.py $(TILE_VIEW_FILES) FORCE
 	+@test -n "$(TOP_RTL)" || python3 flow/vre_top/top_files.py $(TOP_JSON) $(CURDIR)
-	$(call tile_stamp,DONT_USE_CELLS $(TOP_DONT_USE))
+	$(call tile_stamp,DONT_USE_CELLS $(TOP_SYNTH_DONT_USE) then $(TOP_DONT_USE))
 
 $(TOP_STAMPS)/floorplan.sha256: flow/vre_top/floorplan.mk flow/vre_top/floorplan.py \
                                 flow/common/outline.py flow/vre_top/pins.tcl \
@@ -354,7 +358,7 @@ $(TOP_STAMPS)/picture.sha256: flow/vre_top/picture.tcl FORCE
 # ----------------------------------------------------------------------------
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha256
-	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_FLOW) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 
 $(TOP_WORK)/outline.mk: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha256
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/floorplan.py \
