@@ -235,27 +235,33 @@ TOP_JSON    ?= $(CURDIR)/design.json
 TOP_CORES = 8
 
 # The platform assigns DONT_USE_CELLS outright, so the list is given on the
-# command line. DFFHQx4 is barred because it has no scan twin. The
-# platform's *xp* pattern also bars the HB delay cells; it is spelt out here
-# by the families of the kit's xp cells (A2O1A1I, AOI, HA, INV, MAJI, NAND,
-# NOR, O2A1O1I, OAI, XNOR, XOR) to leave them free. With BUFx2 as the only hold buffer, the repair after
-# the tree put in 4,574 of them (487 on bcast_pos at the west pins, where
-# top run 5 kept most of its router markers and its worst drop), and the
-# repair after global routing found 1,920 endpoints short of hold again; a
-# trial with the HB cells free took 2,564 HB4xp67 (262 um2 against 333) and
-# found 26 endpoints at global routing.
-# Synthesis keeps the platform's pattern, since ABC otherwise takes HB1xp67
-# as its buffer (498 of them in a trial), and only the repair stages after
-# it get the delay cells.
+# command line. DFFHQx4 is barred because it has no scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# The platform's *xp* pattern also bars the HB delay cells. With BUFx2 as
+# the only hold buffer, the repair after the tree put in 4,574 of them (487
+# on bcast_pos at the west pins, where top run 5 kept most of its router
+# markers and its worst drop), and the repair after global routing found
+# 1,920 endpoints short of hold again. From the tree on, the xp families of
+# the kit (A2O1A1I, AOI, HA, INV, MAJI, NAND, NOR, O2A1O1I, OAI, XNOR, XOR)
+# are therefore barred one by one, which leaves HB free: a trial from the
+# same placement took 2,564 HB4xp67 (262 um2 against 333 um2), found 26
+# endpoints short at global routing and read +51.1 ps of setup there, with
+# no overflow. Synthesis and placement keep the platform's list: with HB
+# free, ABC took 498 HB1xp67 as buffers and the timing-driven placement
+# moved 463 cells onto the tiles, which legalization could not place.
 TOP_XP_FAMILIES   = A HA INV MAJ NAND NOR O X
-TOP_DONT_USE      = *x1p*_ASAP7* $(foreach family,$(TOP_XP_FAMILIES),$(family)*xp*_ASAP7*) \
+TOP_HOLD_DONT_USE = *x1p*_ASAP7* $(foreach family,$(TOP_XP_FAMILIES),$(family)*xp*_ASAP7*) \
                     SDF* ICG* DFFHQx4_ASAP7_75t_*
-TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
            TOP_DESIGN_JSON=$(TOP_JSON) TILE_VIEWS=$(TILE_VIEWS) \
            NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# From the tree on, the HB delay cells are free for hold repair.
+TOP_LATE = $(TOP_FLOW) DONT_USE_CELLS='$(TOP_HOLD_DONT_USE)'
 
 TOP_RTL = $(shell python3 flow/vre_top/top_files.py $(TOP_JSON) $(CURDIR) 2>/dev/null)
 TOP_SDC = constraints/vre_top_flow.sdc constraints/vre_top_common.sdc /opt/signoff/sdc.tcl
@@ -305,7 +311,7 @@ $(TILE_VIEW_FILES) &: flow/vre_top/tile_views.tcl flow/vre_top/tile_views.sdc
 $(TOP_STAMPS)/synth.sha256: $(TOP_JSON) $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) \
                             flow/vre_top/top_files.py $(TILE_VIEW_FILES) FORCE
 	+@test -n "$(TOP_RTL)" || python3 flow/vre_top/top_files.py $(TOP_JSON) $(CURDIR)
-	$(call tile_stamp,DONT_USE_CELLS $(TOP_SYNTH_DONT_USE) then $(TOP_DONT_USE))
+	$(call tile_stamp,DONT_USE_CELLS $(TOP_DONT_USE))
 
 $(TOP_STAMPS)/floorplan.sha256: flow/vre_top/floorplan.mk flow/vre_top/floorplan.py \
                                 flow/common/outline.py flow/vre_top/pins.tcl \
@@ -319,7 +325,7 @@ $(TOP_STAMPS)/place.sha256: flow/vre_top/place.mk flow/vre_top/legalize.tcl FORC
 $(TOP_STAMPS)/cts.sha256: flow/vre_top/cts.mk flow/vre_top/pre_cts.tcl flow/vre_top/clock_trunk.tcl \
                           flow/vre_top/post_cts.tcl flow/vre_top/clock_arrivals.tcl \
                           flow/vre_top/scan_stitch.tcl flow/vre_top/wire_rc.tcl $(TOP_SDC) FORCE
-	$(call tile_stamp)
+	$(call tile_stamp,DONT_USE_CELLS $(TOP_HOLD_DONT_USE))
 
 $(TOP_STAMPS)/route.sha256: flow/vre_top/route.mk flow/vre_top/pre_grt.tcl \
                             flow/vre_top/legalize.tcl flow/vre_top/layer_rc.tcl FORCE
@@ -358,7 +364,7 @@ $(TOP_STAMPS)/picture.sha256: flow/vre_top/picture.tcl FORCE
 # ----------------------------------------------------------------------------
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha256
-	$(TOP_FLOW) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 
 $(TOP_WORK)/outline.mk: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha256
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/floorplan.py \
@@ -374,13 +380,13 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha256
-	$(TOP_FLOW) do-4_1_cts do-4_cts
+	$(TOP_LATE) do-4_1_cts do-4_cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha256
-	$(TOP_FLOW) do-5_1_grt
+	$(TOP_LATE) do-5_1_grt
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell
+	$(TOP_LATE) do-5_2_route do-5_3_fillcell
 
 # Three ECO stages on the routed database follow detailed routing. The
 # first mirrors the cells at the router's last markers and routes their
@@ -393,10 +399,10 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # without access point, that pin's net loses its wires too and the router
 # runs again, for at most five rounds (eco_route.tcl).
 TOP_ECO_ACCESS_ROUNDS = 5
-TOP_FLIP   = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_flip.tcl TOP_FLIP_ITERATIONS=10 \
+TOP_FLIP   = $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_flip.tcl TOP_FLIP_ITERATIONS=10 \
              TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS)
-TOP_REPAIR = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_repair.tcl
-TOP_ECO    = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_eco.tcl \
+TOP_REPAIR = $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_repair.tcl
+TOP_ECO    = $(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_eco.tcl \
              TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS) ECO_INPUT=5_5_route_repair_unrouted ECO_OUTPUT=5_5_route_repair
 
 $(TOP_RESULTS)/5_4_route_flip.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/route_flip.sha256
@@ -404,7 +410,7 @@ $(TOP_RESULTS)/5_4_route_flip.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)
 	    ECO_MARKERS=5_route_drc.rpt ECO_OUTPUT=5_4_route_flip
 
 $(TOP_RESULTS)/5_5_route_repair.odb: $(TOP_RESULTS)/5_4_route_flip.odb $(TOP_STAMPS)/route_repair.sha256
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_extract.tcl RUN_LOG_NAME_STEM=5_5_route_extract \
+	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/route_extract.tcl RUN_LOG_NAME_STEM=5_5_route_extract \
 	    ECO_INPUT=5_4_route_flip ECO_OUTPUT=5_5_route_repair
 	$(TOP_REPAIR) RUN_LOG_NAME_STEM=5_5_route_repair ECO_INPUT=5_4_route_flip ECO_OUTPUT=5_5_route_repair
 	$(TOP_ECO) RUN_LOG_NAME_STEM=5_5_route_eco TOP_ECO_REROUTE_ALL=0 TOP_ECO_ITERATIONS=10 || \
@@ -414,13 +420,13 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_route_repair.odb
 	$(TOP_FLIP) RUN_LOG_NAME_STEM=5_6_route_flip ECO_INPUT=5_5_route_repair \
 	    ECO_MARKERS=5_5_route_repair_drc.rpt ECO_OUTPUT=5_6_route_flip
 	cp $(TOP_RESULTS)/5_6_route_flip.odb $@
-	$(TOP_FLOW) do-5_route.sdc
+	$(TOP_LATE) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
-	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/gds.sha256
-	$(TOP_FLOW) do-gds
+	$(TOP_LATE) do-gds
 
 # ----------------------------------------------------------------------------
 # Reports
