@@ -31,6 +31,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export TOP_BALANCE_WINDOW   = 15
 export TOP_DELAY_CELL       = BUFx2_ASAP7_75t_L
 export TOP_LEAF_CELL        = BUFx6f_ASAP7_75t_L
+
+# Leaf nets of the register tree wider than this (in um) are split, one
+# leaf buffer a group of flops (post_cts.tcl).
+export TOP_LEAF_SPAN        = 30
 export TOP_DELAY_STAGES_MAX = 12
 
 # ----------------------------------------------------------------------------

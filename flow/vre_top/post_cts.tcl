@@ -53,6 +53,55 @@ set leaf_cell  $::env(TOP_LEAF_CELL)
 set rounds     $::env(TOP_DELAY_STAGES_MAX)
 
 # ----------------------------------------------------------------------------
+# Spread leaves of the register tree
+# ----------------------------------------------------------------------------
+
+# The tree builder ends the register tree, whose flops lie thinly along the
+# whole spine, in leaves of up to 15 flops in sub-regions about 65 um wide.
+# Top run 6 had three such leaves over 60 to 94 um, and 22 of their clock
+# pins read 60 to 87.7 ps of slew at TT against sign-off's 60 ps. The flops
+# of each leaf net are therefore taken in x order into groups no wider than
+# TOP_LEAF_SPAN, and each group of a net that needs more than one gets a
+# leaf buffer of its own at its centre, ahead of the balancing below.
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  return [list $x $y]
+}
+
+set span_max [expr {round($::env(TOP_LEAF_SPAN) * $dbu)}]
+set spread_nets 0
+set split_buffers 0
+set leaves [dict create]
+foreach pin [flop_clock_pins clk_core] {
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pins} $leaves {
+  set sorted [lsort -integer -index 1 [lmap pin $pins {list $pin {*}[pin_location $pin]}]]
+  set groups {}
+  set group {}
+  foreach entry $sorted {
+    if {[llength $group] && [lindex $entry 1] - [lindex $group 0 1] > $span_max} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $entry
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr spread_nets
+  foreach group $groups {
+    set x [mean [lmap entry $group {lindex $entry 1}]]
+    set y [mean [lmap entry $group {lindex $entry 2}]]
+    insert_buffer -buffer_cell $::env(TOP_LEAF_CELL) -load_pins [lmap entry $group {lindex $entry 0}] \
+      -buffer_name clock_split -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    incr split_buffers
+  }
+}
+puts "post_cts: $spread_nets leaf nets wider than $::env(TOP_LEAF_SPAN) um split by $split_buffers leaf buffers"
+
+# ----------------------------------------------------------------------------
 # Register tree root to the tile flops' mean
 # ----------------------------------------------------------------------------
 
