@@ -516,7 +516,11 @@ Spine utilization at placement         57.5%
 The clock enters at the west middle. The top's tree is a trunk along the
 spine with a branch to each column and a balanced tap to each tile's clock
 pin. The top's own flops are balanced to the tiles' internal latency. The
-tile's tree has its clock gates as the last level above the flops.
+tile's tree has its clock gates as the last level above the flops. In the
+top, a leaf of the register tree wider than 30 um is split, one leaf
+buffer to each group of flops, since the tree builder's leaves of up to
+15 thinly spread flops broke the 60 ps clock-pin slew limit (top run 6).
+Hold is repaired with the kit's HB delay cells from the tree on.
 
 ==========================================  ==========================
 Figure                                      Budget at SS

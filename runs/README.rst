@@ -30,6 +30,8 @@ vre_top_route 2        detailed route  +2.7      0         not read   0         
 vre_top_route 3        GDS             -71.4     -1,790    -3.9       0         16,554         3,027.7
 vre_top_route 4        global route    +0.3      0         not read   0         not run        not read
 vre_top_route 5        GDS             -80.5     -3,024    +5.5       0         1 (V6)         3,286.1
+vre_top_route 6        GDS             +25.7     0         +11.8      0         0              3,281.5
+vre_top_route 7        GDS             +36.3     0         +19.4      0         0              3,289.7
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -45,4 +47,7 @@ tiles. Run 4's figure is the flow's own at global routing; it stopped in
 detailed routing when its session ended. Run 5 reached GDS with its
 router's 32 markers left (the marker ECO stage stopped with DRT-1231), its
 routed database taken as final by hand; its figures are sign-off's and
-flat timing's (hold at FF), and its DRC count is the deck's, a router via in the west pin field.
+flat timing's (hold at FF), and its DRC count is the deck's, a router via in the west pin field. Runs 6 and 7
+reached GDS from ``make top-gds`` with no router marker; their figures are
+sign-off's. Run 6 failed only the clock check (clock-pin slew) and the
+stale pending rows; run 7 ends SIGNOFF PASS.

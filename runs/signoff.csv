@@ -21,18 +21,18 @@ vre_top,bench_lanes,16
 vre_top,bench_pairs_per_cycle,16
 vre_top,bench_stall_release_cycles,2
 vre_top,bench_stall_to_freeze_cycles,2
-vre_top,cell_area_um2,3281.46
+vre_top,cell_area_um2,3289.69
 vre_top,core_area_um2,91238.6
 vre_top,die_area_um2,91407.9
-vre_top,excepted_endpoints,1694
+vre_top,excepted_endpoints,1698
 vre_top,exceptions,11
-vre_top,hold_slack_ns,0.011788
+vre_top,hold_slack_ns,0.019393
 vre_top,lane_rate,1
 vre_top,max_delays_ns,10.889
 vre_top,period_ns,0.889
-vre_top,power_mw,97.0637
-vre_top,setup_slack_ns,0.025707
+vre_top,power_mw,97.1018
+vre_top,setup_slack_ns,0.036334
 vre_top,synth_cells,15894
 vre_top,throughput_gpairs_per_s,17.9978
 vre_top,timed_endpoints,19918
-vre_top,wire_length_um,413666
+vre_top,wire_length_um,413312

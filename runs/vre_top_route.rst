@@ -517,3 +517,216 @@ The full reroute was not run on run 5 for lack of time.
 - Slew at ``place4607/A`` and its neighbours, and clock-pin slew at the
   APB request synchronizer.
 - ``make signoff`` as one invocation from a clean checkout.
+
+10. Run 6: access decode, repair margin, delay cells, ECO routing
+=================================================================
+
+10.1 Changes and their reasons
+------------------------------
+
+- The APB access runs one edge after the copy of the request, and the
+  address decode is registered (``f5e6c37``, RTL). Reason: 97 of run 5's
+  110 failing endpoints end on the address compare from
+  ``access_address`` (drop-counter gate enables, drop counts,
+  ``ovf_word``, ``ovf_tile``, response data).
+- Setup margin of 50 ps in the repair after the tree and after global
+  routing (``f5e6c37``). Reason: run 5 read +1.6 ps at global routing and
+  -80.5 ps extracted; the level-2 adders missed by up to 62.5 ps with no
+  RTL cause.
+- BUFx6f ahead of early leaves (``f5e6c37``). Reason: a BUFx4 on eleven
+  flops gave 61.6 ps of clock-pin slew at TT against 60 ps.
+- The ECO router frees the net of a pin reported without access point and
+  routes again (``f5e6c37``). Reason: run 5's marker ECO stopped on
+  DRT-1231 at a pin that it had not touched.
+- The marker ECO keeps its input when a round does not lower the count
+  (``f2c04d2``). Reason: on run 5's database the ECO, past DRT-1231,
+  turned 32 markers into 449 (section 10.2).
+- HB delay cells free from the tree on (``6e89229`` to ``c2a9345``).
+  Reason: 4,574 BUFx2 hold buffers after the tree (487 on ``bcast_pos`` in
+  the west pin field) and 1,920 endpoints short of hold again at global
+  routing.
+- Register tree leaves wider than 30 um split, one leaf buffer a group
+  (``da42f08``, run 7 only). Reason: run 6 had 22 clock pins at 60 to
+  87.7 ps of slew at TT on leaves spread over 60 to 94 um.
+
+10.2 Trials on run 5's databases
+--------------------------------
+
+- Marker ECO past DRT-1231 (``5_4_route_flip`` on a copy of run 5's
+  ``5_3_fillcell.odb``, 8 threads): the router stopped in round 1 on the
+  same SE pin, ``eco_route.tcl`` freed its net (``net5550``) and round 2
+  routed to the end, 25 minutes in all. It left 449 markers (216 shorts),
+  in the same three spots as run 5's router: the west pin field (x 0 to
+  10 um), x 80 to 100 um and x 200 to 240 um, all at y 130 to 150 um.
+- Hold buffers: at the west pins (x < 12 um, spine rows) run 5 held 579
+  hold buffers, 487 of them on ``bcast_pos``, about 7 BUFx2 for each bit:
+  at FF the input is due at the mean clock arrival (269 ps) and its
+  flop behind the position clock gate is clocked 46 ps later, so each bit
+  needs about 60 ps of delay at 12 ps a buffer. The cell area in the
+  spine's 10 um bins reads 75 to 92% in its west half (result buffer and
+  hold buffers) and 58 to 75% in its east half.
+- Delay cells: the tree stage from run 6's first placement with the HB
+  cells free inserted 2,203 hold buffers (2,564 HB4xp67 in the database,
+  262 um2) against 4,574 BUFx2 (333 um2), and global routing found 26
+  endpoints short of hold, against 1,920. Setup read +57.7 ps after the
+  tree and +51.1 ps at global routing, with no overflow.
+- Stacks out of the pin field: the M2 to M7 stacks of the edge strips'
+  straps were taken out beside the spine's cell rows on run 5's final
+  database (a hook script, not kept) and sign-off's drop analysis was run
+  again on it: VDD fell to 0.675 V (3.6%) and VSS rose to 16.6 mV (2.4%),
+  both at the hold buffers of the west pin field, fed along the rails
+  from the first M7 pair 8 um inside. The stacks stay.
+
+
+10.3 Run 6 as built
+-------------------
+
+Run 6 was built with ``make top-gds`` on the flow of commit ``c2a9345``,
+from synthesis on (the tile and its views unchanged since tile run 5). It
+took 59 minutes from synthesis to GDS on 8 threads.
+
+- Synthesis: 15,894 cells, 3,224 flops; the top's cells take 2,279.0 um2
+  (run 5: 2,149.7), so the spine grew from 67 to 70 rows and the die to
+  313.47 x 291.60 um. The bump rows were written again (``bb7fdfd``).
+- Tree: 3 root and 39 leaf delay buffers put the tile flops -1.7 ps from
+  the top's flops; repair inserted 2,203 hold buffers (HB4xp67), against
+  4,785 BUFx2 in run 5.
+- Global routing: no overflow, 461,014 um; repair found 29 endpoints short
+  of hold (28 buffers); the flow then read setup +50.3 ps and hold
+  +20.0 ps.
+- Detailed routing: 31 minutes, 0 violations after 34 passes (13,129 in
+  the first, against 20,805 in run 5, which took 3 h 12 min and ended
+  with 32).
+- ECO stages: no marker for the two marker stages; on extracted wires the
+  repair read setup +25.6 ps and hold +9.1 ps, changed 2 cells and routed
+  their 2 nets again with no marker. The flow's final report: setup
+  +25.6 ps, TNS 0.
+
+10.4 Whole sign-off run on run 6
+--------------------------------
+
+``signoff run signoff/vre_top.toml`` on run 6 (configuration of commit
+``bb7fdfd``, pending rows of run 5) ends SIGNOFF FAIL, 22 passed::
+
+    FAIL  slack        30 of 31 items passed
+        fail pending/*: nothing fails under the pending row vre_top:slack: remove the row
+    FAIL  electrical   13 of 14 items passed
+        fail pending/*: nothing fails under the pending row vre_top:electrical: remove the row
+    FAIL  routing      6 of 7 items passed
+        fail pending/*: nothing fails under the pending row vre_top:routing: remove the row
+    FAIL  lvs          7 of 8 items passed
+        fail pending/*: nothing fails under the pending row vre_top:lvs: remove the row
+    FAIL  drc          3 of 4 items passed
+        fail pending/*: nothing fails under the pending row vre_top:drc: remove the row
+    OPEN  clocks       14 of 16 items passed
+        fail slew/func/TT: 87.65 ps (at most 60), u_adder_tree.g_level2[1].u_adder.sum_valid$_SDFF_PN0_/CLK; 22 of 3224 pins over
+    FAIL  levels       0 of 1 items passed
+        fail vre_tile: build/signoff/vre_tile_full/report.json says PASS, but changed since: rtl/vre_status.sv, rtl/vre_apb_core_port.sv
+    FAIL  record       21 of 22 items passed
+        fail excepted_endpoints: 1698, recorded as 1694 (within 0.02)
+
+Every check that judges the layout passed but clocks: setup +25.7 ps at
+SS and hold +11.8 ps at FF, no router marker, no short, no DRC marker in
+the 192 windows, IR drop 0.80%. The five pending rows went. The clock
+check failed at 22 flops on three leaf nets of the register tree, each
+spread over 60 to 94 um of the spine. The tile's report was older than
+the top's RTL change, and the new decode flops added 4 excepted
+endpoints. Run 6's figures were recorded with ``--only
+placement,size,slack,power,routing,bench --record`` before the whole run
+ended, so ``excepted_endpoints`` is recorded again with run 7.
+
+Own checks on run 6 (``make flat-timing clock-insertion top-checks`` with
+``-o`` on the layouts): flat timing passes in both modes at SS and FF
+(func SS setup +14.4 ps, hold +29.2 ps; func FF hold +7.5 ps; shift SS
+setup +353.1 ps; shift FF setup +561.4 ps); insertion 365.5 to 498.5 ps at
+SS and 229.9 to 311.9 ps at FF; skew across the tile flops 53.3 and
+38.0 ps; SLVT 5.98% (top's cells) and 19.21% (whole block); spine 67.4%;
+all 72 chains shift.
+
+10.5 Run 7: register tree leaves split
+--------------------------------------
+
+Run 7 is run 6 with the leaf split of commit ``da42f08`` (section 10.4:
+clock-pin slew). It was built with ``make top-gds`` on run 6's work folder,
+which reran the stages from the tree on, in 53 minutes on 8 threads.
+
+- Tree: 22 leaf nets wider than 30 um split by 44 leaf buffers; 3 root and
+  38 leaf delay buffers put the tile flops -2.7 ps from the top's flops;
+  2,177 hold buffers. The flow read setup +50.2 ps and hold +19.9 ps.
+- Global routing: no overflow, 460,620 um, 27 hold buffers; setup
+  +51.4 ps.
+- Detailed routing: 28 minutes, 0 violations after 35 passes.
+- ECO stages: on extracted wires the repair read setup +41.0 ps and hold
+  +19.4 ps and changed nothing. The ECO router then stopped in its first
+  round on a pin that no stage had touched::
+
+      [ERROR DRT-1231] Pin u_status.g_drop_count\[15\].count\[7\]$_SDFF_PP0_/SE does not have access point
+      eco_route: round 1 stopped at u_status.g_drop_count\[15\].count\[7\]$_SDFF_PP0_/SE without access, so net net5715 loses its wires
+      eco_route: routed in round 2 after freeing the nets of 1 pins
+
+  and ended with 0 violations.
+
+10.6 Whole sign-off run on run 7
+--------------------------------
+
+``signoff run signoff/vre_top.toml`` on run 7, with the tile's sign-off
+run made again on the current RTL (``build/signoff/vre_tile_full``: SIGNOFF
+PASS, 27 passed) and the pending rows of run 5 gone::
+
+    PASS  slack        30 of 30 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          4 of 4 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS vre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures: setup +36.3 ps at SS in ``func``, hold +19.4 ps at FF and
++43.4 ps at SS; IR drop 0.79% on VDD and 0.68% on VSS; 0 DRC markers in
+the deck's 192 windows (146,283 markers in the 19 rules that stock blocks
+break too are not judged); wire 413,312 um; the top's cells 3,289.7 um2
+(22,738 placed); power 97.1 mW with the tiles. ``runs/signoff.csv`` holds
+run 7's figures, written with ``--only
+placement,size,slack,power,routing,bench --record`` and ``--only
+exceptions --record`` before the record check of the whole run.
+
+10.7 Own checks on run 7
+------------------------
+
+Made with ``make flat-timing clock-insertion top-checks`` with ``-o`` on
+the layouts.
+
+=======================================  ==================================  ==========  =======
+Check                                    Result                              Limit       Verdict
+=======================================  ==================================  ==========  =======
+Flat timing, func, SS                    setup +26.3 ps, hold +26.4 ps       0           pass
+Flat timing, func, FF                    setup +187.0 ps, hold +9.7 ps       0           pass
+Flat timing, shift, SS                   setup +352.6 ps, hold +31.1 ps      0           pass
+Flat timing, shift, FF                   setup +564.0 ps, hold +9.7 ps       0           pass
+Insertion, pin to every flop, SS         362.6 to 510.6 ps                   595 ps      pass
+Insertion, pin to every flop, FF         229.0 to 315.0 ps                   595 ps      pass
+Skew across all tile flops, SS and FF    52.5 ps and 36.7 ps                 100 ps      pass
+SLVT share, top's own cells              5.97% (1,358 of 22,738)             35%         pass
+SLVT share, whole block                  19.21% (68,766 of 357,938)          35%         pass
+Spine utilization                        67.6% (2,976.8 of 4,401.1 um2)      56 to 70%   pass
+Scan shift, 72 chains, final netlists    every chain shifts (top 444 to      all         pass
+                                         455 and 75 flops)
+Four-state simulation, RTL               no control output unknown           none        pass
+=======================================  ==================================  ==========  =======
+
+The four-state simulation ran on the RTL of commit ``f5e6c37``.
+
+``make handoff`` wrote the hand-off views of both levels from the tile's
+final database and run 7's, each corner's Liberty in a session of its own,
+and its check passed (18 files in the manifest).
+
+11. Next
+========
+
+- ``make signoff`` as one invocation from a clean checkout. Run 7 was made
+  stage by stage on the work folder of run 6, with the tile and its views
+  from earlier runs of the same flow.
+- The deck judged 192 of 960 windows; other draws (``--seed``) were not
+  run.

@@ -10,7 +10,7 @@ pipelined adder tree into 60-bit totals and streams them on a valid/ready
 link. The control port is APB on its own 100 MHz clock. The block has no
 macro and no SRAM. Throughput is 16 pairs a cycle, 18.0 G pairs/s.
 
-![Top after routing (run 5): 16 tiles in four rows, the spine between rows 2 and 3](runs/vre_top_route.png)
+![Top after routing (run 7): 16 tiles in four rows, the spine between rows 2 and 3](runs/vre_top_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review in `doc/design_review.rst` and the
@@ -18,76 +18,69 @@ test plan in `doc/verification.rst`.
 
 ## Status
 
-The tile is signed off: its whole `signoff` run passes (SIGNOFF PASS,
-tile run 5 in `runs/vre_tile_route.rst`, built again from a clean build
-folder in top run 3 with the same figures). The top is routed to GDS with
-its 16 routed tiles merged and has had two whole `signoff` runs (top runs
-3 and 5 in `runs/vre_top_route.rst`). Neither passes. Run 5 fixed run 3's
-IR drop (now 0.80% and 0.79% against 1.5%), its hold misses and its bare
-scan outputs, and ends **SIGNOFF FAIL** on slack (setup -80.5 ps at SS),
-electrical (slew at four pins), clocks (clock-pin slew 61.6 ps at two
-pins, limit 60), routing and lvs (32 router markers left in the spine and
-the west pin field, five of them shorts between nets) and drc, which is
-down to one marker at a router via (V6.S.1-2-3) from run 3's 16,554.
-The block as a whole is **not signed off**. Its open items are listed
-under "Open" below and in `signoff/pending`.
+Both levels are signed off on layouts built by `make` from the committed
+flow. The tile's whole `signoff` run passes (SIGNOFF PASS, tile run 5 in
+`runs/vre_tile_route.rst`, judged again on the current RTL in this
+commit's top run 7). The top's whole `signoff` run on top run 7 ends
+**SIGNOFF PASS** (`runs/vre_top_route.rst`, section 10), and the project's
+own checks pass on it: flat timing across both levels at SS and FF in both
+modes, insertion and skew, SLVT share, spine utilization, scan shift
+through all 72 chains and the four-state simulation.
+
+The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF,
+each corner written in a session of its own, netlist, SPEF and mode SDCs)
+were written from run 7 by `make handoff`, whose check passes (18 files
+in the manifest).
+
+Still open: `make signoff` has not yet run as one invocation from a clean
+checkout (top run 7 was built with `make top-gds` on the work folder of
+run 6, with the tile and its views from earlier runs of the same flow).
+It stands in `signoff/pending` and under "Open" below.
 
 The RTL of both levels is frozen (specification, section 9): a later RTL
 change needs a reason from a report, a review finding or a failing test.
+One change was made after the freeze, with run 5's sign-off slack as its
+reason (specification, section 9).
 
-The figures below come from the runs named: the tile's from the flow of
-commit `fc5e904`, top run 3 from the flow of commit `e18869a` with the
-constraints and sign-off configuration of commit `601480b`, and top run 5
-from the flow of commit `2ad4f7e` up to detailed routing, with its routed
-database taken as final by hand because the marker ECO stage stopped
-(DRT-1231). The timing ECO stages of commit `372281d` did not reach the
-judged database, so `make` now builds a top that differs from run 5 after
-detailed routing.
+The tile's figures come from the flow of commit `fc5e904` (tile run 5);
+the top's from top run 7, built with the flow of commit `da42f08` and
+judged with the configuration and pending list of the commit that records
+it. Run 6 (flow of commit `c2a9345`) is recorded beside it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Function, bit-exact totals over a sustained workload | every total exact | 16 of 16 bench items pass (top), 15 of 15 (tile) | top run 5, tile run 5 |
+| Function, bit-exact totals over a sustained workload | every total exact | 16 of 16 bench items pass (top), 15 of 15 (tile) | top run 7, tile run 5 |
 | Lanes | 12 to 16 | 16 | bench `workload` |
 | Pairs per lane per cycle | 1.0 | 16 pairs a cycle at 16 lanes (1.0) | bench `workload` |
-| Throughput | 18.0 G pairs/s | 17.998 G pairs/s | top run 3 |
+| Throughput | 18.0 G pairs/s | 17.998 G pairs/s | top run 7 |
 | Stall to freeze, release | at most 4 cycles | 2 and 2 cycles | bench `stall_latency` |
-| Line and branch coverage | 90% | 100% and 100% | top run 5, tile run 5; in CI |
-| Mutants caught, all and control | 85%, 70% | 100%, 100% (top); 100%, 95% (tile) | top run 5; tile run 5 |
+| Line and branch coverage | 90% | 100% and 100% | top run 7, tile run 5; in CI |
+| Mutants caught, all and control | 85%, 70% | 100%, 100% (top); 100%, 95% (tile) | top run 7; tile run 5 |
 | Tile setup WNS at SS, 5% OCV, 25 ps uncertainty | 0 ps | +36.9 ps | tile run 5 (routed, extracted) |
 | Tile hold WNS, SS and FF | 0 ps | +9.6 ps (FF) | tile run 5 |
-| Top setup WNS at SS, routed | 0 ps | **-80.5 ps** (110 endpoints, TNS -3.02 ns) | top run 5, sign-off and flat timing |
-| Top hold WNS, SS and FF, routed | 0 ps | +5.5 ps at FF | top run 5, sign-off and flat timing |
+| Top setup WNS at SS, routed | 0 ps | +36.3 ps (sign-off), +26.3 ps (flat, both levels) | top run 7 |
+| Top hold WNS, SS and FF, routed | 0 ps | +19.4 ps (sign-off, FF), +9.7 ps (flat, FF) | top run 7 |
 | Tile clock pin to flop, SS | 270 ps budget | 152 to 206 ps | tile run 5 |
-| Insertion delay, pin to every flop of both levels | 595 ps | 392.4 to 545.4 ps at SS, 242.4 to 340.2 ps at FF | top run 5, flat |
-| Skew across all tiles | 100 ps | 53.5 ps at SS, 37.8 ps at FF | top run 5, flat |
+| Insertion delay, pin to every flop of both levels | 595 ps | 362.6 to 510.6 ps at SS, 229.0 to 315.0 ps at FF | top run 7, flat |
+| Skew across all tiles | 100 ps | 52.5 ps at SS, 36.7 ps at FF | top run 7, flat |
+| Clock-pin slew at TT | 60 ps | passes at all 3,224 top flops | top run 7 (run 6: 87.7 ps at 22) |
 | Static IR drop, tile share | 0.5% | 0.16% | tile run 5 |
-| Static IR drop, top share | 1.5% | 0.80% VDD, 0.79% VSS | top run 5 |
-| SLVT share of cells | 35% | 20.11% (tile), 6.02% (top's own cells), 19.18% (whole block) | tile run 5, top run 5 |
-| Starting utilization, tile and spine | 58% | 58.0% and 57.5%; spine 68.7% after routing | tile and top trials, top run 5 |
+| Static IR drop, top share | 1.5% | 0.79% VDD, 0.68% VSS | top run 7 |
+| SLVT share of cells | 35% | 20.11% (tile), 5.97% (top's own cells, 1,358 of 22,738), 19.21% (whole block, 68,766 of 357,938) | tile run 5, top run 7 |
+| Starting utilization, tile and spine | 58% | 58.0% and 57.1%; spine 67.6% after routing (2,976.8 of 4,401.1 um2) | tile trial, top run 7 |
 | Gated tile flops | 85% | 99.07% (2,341 of 2,363 on the routed tile's netlist) | `runs/vre_tile_checks.rst` |
-| Scan chains | at most 800 flops | 590 to 591 (tile), 443 to 453 and 75 (top); all 72 shift on the final netlists | top run 5 |
-| DRC | clean | tile clean; top **1 V6.S.1-2-3** (a router via, west pin field; run 3: 16,554) | tile run 5, top run 5 |
-| LVS, routing, antennas | clean | tile clean; top **32 router markers, 5 shorts** | tile run 5, top run 5 |
+| Scan chains | at most 800 flops | 590 to 591 (tile), 444 to 455 and 75 (top); all 72 shift on the final netlists | top run 7 |
+| DRC | clean | tile clean; top clean in the deck's 192 windows | tile run 5, top run 7 |
+| LVS, routing, antennas | clean | both clean (no router marker, no short) | tile run 5, top run 7 |
 
 ## Open
 
-- Top setup (-80.5 ps): the worst paths run from the APB capture flops,
-  whose gated branch of the core tree arrives at 545 ps, to the enables of
-  the drop counters' clock gates, which sit near the root and are clocked
-  at 330 ps. Those enables must come off the late branch (a proven
-  two-cycle path or a register on the ungated clock). The timing ECO on
-  the routed database (`route_repair.tcl`) brings the flow's own figures
-  to +10 ps, but its router stops with DRT-1231 on a pin that it did not
-  touch, and routing every net again loses the gain (run 3 trial:
-  -40.6 ps).
-- Top routing: 32 markers after 40 passes of detailed routing, in the
-  spine beside the M7 straps and in the west pin field; the marker ECO
-  stops with DRT-1231 on the same untouched pin.
-- Top slew at four pins (0.365 ns at `place4607/A`, limit 0.32 ns) and
-  clock-pin slew 61.6 ps (limit 60 ps) at two synchronizer flops.
-- Top DRC: one V6 spacing marker at a router via in the west pin field
-  (the grid's V6 and V1 markers of run 3 are gone).
-- `make signoff` as one invocation from a clean checkout: not yet run.
+- `make signoff` as one invocation from a clean checkout: not yet run. It
+  takes the tile flow (about 25 minutes), the top flow (about an hour,
+  detailed routing about 30 minutes of it), both sign-off runs (about 15
+  and 35 minutes) and the own checks.
+- The top's DRC is judged on the 192 of 960 windows that the command
+  draws; other windows were not run.
 
 ## Tools
 
