@@ -666,6 +666,9 @@ which reran the stages from the tree on, in 53 minutes on 8 threads.
 
   and ended with 0 violations.
 
+``runs/vre_top_gpl.png`` (global placement) and ``runs/vre_top_route.png``
+(routed) are run 7's.
+
 10.6 Whole sign-off run on run 7
 --------------------------------
 
