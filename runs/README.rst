@@ -32,6 +32,7 @@ vre_top_route 4        global route    +0.3      0         not read   0         
 vre_top_route 5        GDS             -80.5     -3,024    +5.5       0         1 (V6)         3,286.1
 vre_top_route 6        GDS             +25.7     0         +11.8      0         0              3,281.5
 vre_top_route 7        GDS             +36.3     0         +19.4      0         0              3,289.7
+vre_top_route 8        GDS, sign-off   +36.3     0         +19.4      0         0              3,289.7
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -50,4 +51,7 @@ routed database taken as final by hand; its figures are sign-off's and
 flat timing's (hold at FF), and its DRC count is the deck's, a router via in the west pin field. Runs 6 and 7
 reached GDS from ``make top-gds`` with no router marker; their figures are
 sign-off's. Run 6 failed only the clock check (clock-pin slew) and the
-stale pending rows; run 7 ends SIGNOFF PASS.
+stale pending rows; run 7 ends SIGNOFF PASS. Run 8 is one ``make signoff`` from a
+clean clone of commit ``4332d54``: it rebuilt both levels, passed both
+whole sign-off runs, the own checks and the hand-off check, and its final
+DEF and netlists equal those of tile run 5 and top run 7.

@@ -34,5 +34,5 @@ vre_top,power_mw,97.1018
 vre_top,setup_slack_ns,0.036334
 vre_top,synth_cells,15894
 vre_top,throughput_gpairs_per_s,17.9978
-vre_top,timed_endpoints,19918
+vre_top,timed_endpoints,20002
 vre_top,wire_length_um,413312

@@ -682,13 +682,13 @@ PASS, 27 passed) and the pending rows of run 5 gone::
     PASS  ir           2 of 2 items passed
     PASS  lvs          7 of 7 items passed
     PASS  clocks       16 of 16 items passed
-    PASS  drc          4 of 4 items passed
+    PASS  drc          3 of 3 items passed
     PASS  record       22 of 22 items passed
     SIGNOFF PASS vre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Figures: setup +36.3 ps at SS in ``func``, hold +19.4 ps at FF and
 +43.4 ps at SS; IR drop 0.79% on VDD and 0.68% on VSS; 0 DRC markers in
-the deck's 192 windows (146,283 markers in the 19 rules that stock blocks
+the deck's 192 windows (146,576 markers in the 19 rules that stock blocks
 break too are not judged); wire 413,312 um; the top's cells 3,289.7 um2
 (22,738 placed); power 97.1 mW with the tiles. ``runs/signoff.csv`` holds
 run 7's figures, written with ``--only
@@ -725,11 +725,57 @@ The four-state simulation ran on the RTL of commit ``f5e6c37``.
 final database and run 7's, each corner's Liberty in a session of its own,
 and its check passed (18 files in the manifest).
 
-11. Next
+11. Run 8: ``make signoff`` from a clean checkout
+=================================================
+
+Run 8 is one ``make signoff`` on a fresh clone of commit ``4332d54`` with
+an empty ``build/``, on 8 threads, from 10:22 to 12:40 (2 h 18 min). Its
+log ends::
+
+    tile-signoff PASS
+    top-signoff PASS
+    tile-checks PASS
+    top-checks PASS
+    flat-timing PASS
+    clock-insertion PASS
+    four-state PASS
+    manifest: 18 files in .../build/handoff/manifest.sha256
+    HANDOFF PASS
+    make signoff: every step passed
+
+=====================================  ==========  ==================================
+Step                                   Minutes     Result
+=====================================  ==========  ==================================
+Tile, RTL to GDS                       17          0 router markers
+Tile views, SS, TT and FF              1           one corner a session
+Top, RTL to GDS                        54          detailed route 27 minutes; ECO
+                                                   routing freed one pin's net
+                                                   (DRT-1231) and ended at 0 markers
+Tile sign-off (``vre_tile_full``)      6           SIGNOFF PASS, 27 passed
+Top sign-off (``vre_top_full``)        25          SIGNOFF PASS, 30 passed
+Own checks                             33          all pass
+Hand-off views                         2           HANDOFF PASS, 18 files
+=====================================  ==========  ==================================
+
+Both levels came out as before: the final DEF and netlist of the tile are
+byte for byte those of tile run 5 on the current RTL, and the top's those
+of run 7. The GDS and SPEF files differ only in their headers' dates. So
+every figure of sections 10.6 and 10.7 is run 8's as well: setup
++36.3 ps at SS and hold +19.4 ps at FF (sign-off), flat timing func SS
++26.3/+26.4 ps, func FF +187.0/+9.7 ps, shift SS +352.6/+31.1 ps, shift
+FF +564.0/+9.7 ps; insertion 362.6 to 510.6 ps at SS and 229.0 to
+315.0 ps at FF; skew across the tile flops 52.5 and 36.7 ps; SLVT 20.11%
+(tile), 5.97% (top) and 19.21% (whole block); gated tile flops 99.07%;
+spine 67.6%; all 72 chains shift; four-state simulation passes. The tile's
+sign-off figures are tile run 5's (setup +36.9 ps, hold +9.6 ps, IR drop
+0.16%).
+
+The top's record check passed against ``runs/signoff.csv`` (22 of 22
+figures within 2%). ``timed_endpoints`` stood there at 19,918 from an
+earlier run and run 8 reads 20,002, so it was written again from run 8's
+layout with ``--only constrained --record``.
+
+12. Next
 ========
 
-- ``make signoff`` as one invocation from a clean checkout. Run 7 was made
-  stage by stage on the work folder of run 6, with the tile and its views
-  from earlier runs of the same flow.
-- The deck judged 192 of 960 windows; other draws (``--seed``) were not
-  run.
+- The deck judged 192 of the top's 960 windows in the whole run (seed 0).
