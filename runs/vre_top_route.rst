@@ -775,7 +775,32 @@ figures within 2%). ``timed_endpoints`` stood there at 19,918 from an
 earlier run and run 8 reads 20,002, so it was written again from run 8's
 layout with ``--only constrained --record``.
 
+Both levels were then judged with the release bars on run 8's layouts,
+from a clone of commit ``06fd293`` (no pending list), ``signoff run
+signoff/NAME.toml --release``::
+
+    SIGNOFF PASS vre_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS vre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the same figures as the whole runs of ``make signoff``.
+
+Two more draws of the top's DRC windows, ``signoff run
+signoff/vre_top.toml --only drc --seed N`` on run 8's GDS, judged 192
+windows each::
+
+    seed 1:
+    PASS  drc          3 of 3 items passed, 1534 s
+            note: the deck ran on 192 of the die's 960 windows; --seed draws others
+            note: 145220 markers lie in 19 rules that stock blocks break too, and are not judged
+    seed 2:
+    PASS  drc          3 of 3 items passed, 739 s
+            note: the deck ran on 192 of the die's 960 windows; --seed draws others
+            note: 148614 markers lie in 19 rules that stock blocks break too, and are not judged
+
+How far the three draws overlap was not counted.
+
 12. Next
 ========
 
-- The deck judged 192 of the top's 960 windows in the whole run (seed 0).
+- The deck judged 192 of the top's 960 windows in the whole run and 192
+  in each of the draws of seeds 1 and 2; the other windows were not run.

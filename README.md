@@ -37,6 +37,10 @@ ending `make signoff: every step passed`). In that one invocation:
   netlist, SPEF and mode SDCs) were written and their check passes (18
   files in the manifest).
 
+Both levels pass with the release bars as well (`signoff run
+signoff/NAME.toml --release` on run 8's layouts from commit `06fd293`:
+SIGNOFF PASS, 27 and 30 passed).
+
 Run 8 reproduced the earlier layouts exactly: its final DEF and netlist
 are byte for byte those of tile run 5 (on the current RTL) and top run 7,
 so the figures below are run 8's and those runs' alike. There is no
@@ -83,7 +87,14 @@ records hold the tools' own lines.
 Nothing is open against the requirements. Not run, and stated so:
 
 - The top's DRC is judged on the windows that the command draws: 192 of
-  960 in the whole run.
+  960 in the whole run, and 192 in each of two more draws (`--seed 1`
+  and `--seed 2`, both pass); the other windows were not run, and the
+  overlap of the draws was not counted.
+- Bench misses listed in `doc/verification.rst` (sections 5 and 6): the
+  tile's one surviving control mutant (19 of 20 caught; it shows only
+  after 2^23 pairs on one lane), counter saturation at 2^32 - 1, a drop
+  or overflow on the same edge as its clear, and `scan_out` in functional
+  mode are not checked at the pins.
 
 ## Tools
 
