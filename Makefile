@@ -316,7 +316,8 @@ $(TOP_STAMPS)/synth.sha256: $(TOP_JSON) $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) \
 $(TOP_STAMPS)/floorplan.sha256: flow/vre_top/floorplan.mk flow/vre_top/floorplan.py \
                                 flow/common/outline.py flow/vre_top/pins.tcl \
                                 flow/vre_top/tiles.tcl flow/vre_top/spine.tcl \
-                                flow/vre_top/pdn.tcl flow/common/scan_replace.tcl FORCE
+                                flow/vre_top/pdn.tcl flow/vre_top/bump_landings.tcl \
+                                flow/common/scan_replace.tcl FORCE
 	$(call tile_stamp)
 
 $(TOP_STAMPS)/place.sha256: flow/vre_top/place.mk flow/vre_top/legalize.tcl FORCE
@@ -575,4 +576,4 @@ tile-checks: tile-slvt tile-gated tile-scan-shift
 # Checks across the hierarchy, hand-off views and the full sign-off run
 # ============================================================================
 
-include make/flat.mk make/checks.mk make/handoff.mk
+include make/flat.mk make/checks.mk make/handoff.mk make/units.mk

@@ -150,6 +150,9 @@ cleared on the same edge
 Drop pulse and ``DROP_COUNT`` write on   count is 1
 the same edge
 Drop pulse at a count of 2^32 - 1        count stays 2^32 - 1
+Drop pulse on the edge that a            the read returns the count before
+``DROP_COUNT`` read samples the count    that edge, and the next read the new
+                                         count
 ``GROUP_EN`` written while pairs are     each pair in flight is summed under
 in flight                                either the old or the new enables;
                                          write it between steps

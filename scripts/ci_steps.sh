@@ -32,6 +32,21 @@ must_fail() {
     return 0
 }
 
+# The same, and the failure must be the one named, so that a bad input that
+# no longer applies cannot pass as a caught fault.
+must_fail_with() {
+    local pattern=$1
+    shift
+    local output
+    if output=$("$@" 2>&1); then
+        echo "$output"
+        echo "expected a failure from: $*"
+        return 1
+    fi
+    echo "$output" | tail -n 5
+    grep -q "$pattern" <<<"$output" || { echo "the failure does not show '$pattern'"; return 1; }
+}
+
 TILE_BASE=build/vre_tile/results/asap7/vre_tile/base
 TOP_BASE=build/vre_top/results/asap7/vre_top/base
 
@@ -43,6 +58,7 @@ step lock             signoff lock
 step model            python3 -m pytest -q model
 step top_function     signoff run signoff/vre_top.toml  --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 step tile_function    signoff run signoff/vre_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function
+step unit_bench       make unit-bench
 
 # ----------------------------------------------------------------------------
 # Own checks on their bad inputs
@@ -55,6 +71,7 @@ step slvt_copies_bad  must_fail python3 scripts/check_slvt_share.py tests/cases/
 step slvt_unreadable  must_fail python3 scripts/check_slvt_share.py tests/cases/slvt_unreadable.odb
 step views_fast_slow  must_fail python3 scripts/check_handoff.py --slow tests/cases/handoff_slow_view.lib \
                           --fast tests/cases/handoff_fast_as_slow.lib
+step unit_bench_bad   must_fail_with "STATUS UNIT FAIL" scripts/unit_bench.sh --patch tests/cases/status_counter_wraps.patch
 
 # ----------------------------------------------------------------------------
 # Tile through global placement
