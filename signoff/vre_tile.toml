@@ -12,6 +12,23 @@ odb   = "build/vre_tile/results/asap7/vre_tile/base/6_final.odb"
 gds   = "build/vre_tile/results/asap7/vre_tile/base/6_final.gds"
 
 # ============================================================================
+# Function
+# ============================================================================
+
+# The tile alone, for the rules that the top's bench cannot reach in its
+# time: every accumulator word driven past its range, drained, then reset.
+# Each overflow run takes about two minutes, which is far over the usual
+# budget, because an overflow needs 2^23 pairs on one word.
+[[extra_bench]]
+top      = "vre_tile_tb"
+files    = ["tb/tile/vre_tile_tb.sv"]
+plusargs = ["+test=pipeline",
+            "+test=overflow +group=0",
+            "+test=overflow +group=1",
+            "+test=overflow +group=2",
+            "+test=overflow +group=3"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
