@@ -1,5 +1,5 @@
 # ============================================================================
-# bump_sources.py  Micro-bump feed points on the M9 straps for sign-off
+# bump_sources.py  Micro-bump feed points on the M9 landings for sign-off
 # ============================================================================
 import argparse
 import os
@@ -11,35 +11,29 @@ LAYER = "M9"
 NETS = ("VDD", "VSS")
 
 
-def straps(block, net_name):
-    net = block.findNet(net_name)
-    if net is None:
-        sys.exit(f"bump_sources.py: no net {net_name}")
-    found = []
-    for wire in net.getSWires():
-        for box in wire.getWires():
-            layer = box.getTechLayer()
-            if box.isVia() or layer is None or layer.getName() != LAYER:
-                continue
-            if box.getDY() > box.getDX():
-                found.append(((box.xMin() + box.xMax()) / 2, box.yMin(), box.yMax()))
-    if not found:
-        sys.exit(f"bump_sources.py: {net_name} has no upright {LAYER} strap")
-    return sorted(found)
+def m9_shapes(block):
+    shapes = {name: [] for name in NETS}
+    for name in NETS:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"bump_sources.py: no net {name}")
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                layer = box.getTechLayer()
+                if box.isVia() or layer is None or layer.getName() != LAYER:
+                    continue
+                shapes[name].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return shapes
 
 
-def bump_rows(low, high, pitch, half_pad):
-    count = int((high - low - 2 * half_pad) // pitch) + 1
-    first = (low + high) / 2.0 - (count - 1) * pitch / 2.0
-    return [first + index * pitch for index in range(count)]
+def overlaps(shape, west, south, east, north):
+    return shape[0] < east and shape[2] > west and shape[1] < north and shape[3] > south
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch along a strap, um")
-    parser.add_argument("--pad", type=float, default=16.0, help="pad length along a strap, um")
     parser.add_argument("--points", type=int, default=5, help="feed points under each pad")
     parser.add_argument("--command", required=True, help="the command that runs this script")
     args = parser.parse_args()
@@ -48,30 +42,59 @@ def main():
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
-    die = block.getDieArea()
 
     # ------------------------------------------------------------------------
-    # Feed points: each bump is a row of points under its pad on the strap
+    # Bump array as the power grid recorded it
     # ------------------------------------------------------------------------
+
+    prop = odb.dbStringProperty.find(block, "bump_array")
+    if prop is None:
+        sys.exit("bump_sources.py: the database holds no bump_array property")
+    fields = prop.getValue().split()
+    if len(fields) != 6:
+        sys.exit(f"bump_sources.py: unreadable bump_array '{prop.getValue()}'")
+    pitch, pad = float(fields[0]), float(fields[1])
+    columns, rows = int(fields[2]), int(fields[3])
+    first_x, first_y = float(fields[4]), float(fields[5])
+
+    # ------------------------------------------------------------------------
+    # Feed points: a row of points on the landing under each pad
+    # ------------------------------------------------------------------------
+
+    # A site must lie on an M9 shape of its own net, and no shape of the other
+    # net may reach under its pad.
+    shapes = m9_shapes(block)
+    half_pad = pad / 2.0
+    offsets = [half_pad * (2.0 * index / (args.points - 1) - 1.0) for index in range(args.points)]
+    points = {name: [] for name in NETS}
+    for column in range(columns):
+        for row in range(rows):
+            x = first_x + column * pitch
+            y = first_y + row * pitch
+            name = NETS[(column + row) % 2]
+            other = NETS[1 - (column + row) % 2]
+            x_dbu, y_dbu = round(x * dbu), round(y * dbu)
+            landing = [s for s in shapes[name]
+                       if s[0] <= x_dbu <= s[2] and s[1] <= y_dbu - half_pad * dbu and s[3] >= y_dbu + half_pad * dbu]
+            if not landing:
+                sys.exit(f"bump_sources.py: the {name} bump at ({x:.3f}, {y:.3f}) has no {LAYER} landing of {name}")
+            pad_box = (x_dbu - half_pad * dbu, y_dbu - half_pad * dbu, x_dbu + half_pad * dbu, y_dbu + half_pad * dbu)
+            if any(overlaps(s, *pad_box) for s in shapes[other]):
+                sys.exit(f"bump_sources.py: {other} {LAYER} lies under the {name} pad at ({x:.3f}, {y:.3f})")
+            points[name].extend(f'["{LAYER}", {x:.3f}, {y + offset:.3f}]' for offset in offsets)
 
     lines = [
         "[power]",
         f"# Written by '{args.command}' from {os.path.basename(args.odb)}:",
-        f"# a micro-bump every {args.pitch:g} um along each {LAYER} strap, the rows centred on the strap,",
-        f"# each fed at {args.points} points under its {args.pad:g} um pad.",
+        f"# {columns} x {rows} micro-bumps at {pitch:g} um, VDD and VSS alternating, the first",
+        f"# VDD bump at ({first_x:.3f}, {first_y:.3f}), each fed at {args.points} points under its {pad:g} um pad.",
     ]
-    half_pad = args.pad / 2.0
-    offsets = [half_pad * (2.0 * index / (args.points - 1) - 1.0) for index in range(args.points)]
     counts = []
-    for net_name in NETS:
-        points = []
-        for x, y0, y1 in straps(block, net_name):
-            for row in bump_rows(y0 / dbu, y1 / dbu, args.pitch, half_pad):
-                points.extend(f'["{LAYER}", {x / dbu:.3f}, {row + offset:.3f}]' for offset in offsets)
-        lines.append(f"sources.{net_name} = [")
-        lines.extend(f"  {point}," for point in points)
+    for name in NETS:
+        lines.append(f"sources.{name} = [")
+        lines.extend(f"  {point}," for point in points[name])
         lines.append("]")
-        counts.append(f"{net_name} {len(points) // args.points} bumps")
+        counts.append(f"{name} {len(points[name]) // args.points} bumps")
 
     # ------------------------------------------------------------------------
     # The [power] table of the configuration, replaced or appended

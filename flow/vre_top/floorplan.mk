@@ -21,6 +21,12 @@ export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/tiles.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/spine.tcl
 export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_FLOW_DIR)/bump_landings.tcl
+
+# Micro-bumps at 50 um in both directions with 25 um pads, VDD and VSS
+# alternating as a checkerboard, and the width of every M8 and M9 strap.
+export TOP_BUMP_ARRAY = 50 25
+export TOP_MESH_WIDTH = 2.0
 
 # Rows stop one row and four sites short of every tile, so that no rail
 # touches the tile's obstructions.

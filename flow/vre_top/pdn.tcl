@@ -58,10 +58,27 @@ foreach centre [list [expr {$array_west / 2.0}] [expr {$die_width - $east_strip 
     -number_of_straps 1 -extend_to_boundary
 }
 
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0 \
+# M8 and M9 are at the 2 um maximum width of the deck. With straps of
+# 1.6 um every 25 um a net, the array's 18 bumps a rail gave 2.5% (VDD) and
+# 2.9% (VSS), most of it along M8 and the M9 landings beside each bump.
+set mesh_width $::env(TOP_MESH_WIDTH)
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing 3.0 -pitch 10.0 -offset 5.0 \
   -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0 \
-  -extend_to_boundary
+
+# The micro-bumps sit on a checkerboard, so each bump column holds both
+# nets and gets short M9 landings of its own (bump_landings.tcl). Full M9
+# straps run only in the gaps between bump columns, four a gap with the
+# nets alternating, clear of the pads.
+lassign $::env(TOP_BUMP_ARRAY) bump_pitch bump_pad
+set bump_columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set first_gap    [expr {$die_width / 2.0 - $bump_columns * $bump_pitch / 2.0}]
+set m9_pitch     5.0
+foreach first [list [expr {$first_gap + $bump_pitch - 1.5 * $m9_pitch}] \
+                    [expr {$first_gap + 0.5 * $m9_pitch}]] {
+  add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$m9_pitch - $mesh_width}] \
+    -pitch $bump_pitch -offset $first -starts_with POWER \
+    -extend_to_boundary
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 
