@@ -414,7 +414,8 @@ stall-to-freeze and release at the pins.
 The outline follows from the cell area at 58% utilization. The first
 values below use the plan's estimates (about 2,330 scan flops a tile at
 0.3645 um2 and the other cells at 0.10 um2, 3,316 um2 a tile, and 2,246 um2
-in the top). They are recomputed from the first synthesis in section 7.4.
+in the top). They were recomputed from the first synthesis in section 7.4,
+and the outline as frozen with the RTL is given in section 7.5.
 
 ====================================  ===================================
 Item                                  First value
@@ -463,14 +464,7 @@ then each column's level 1 and 2 adders under that column. The level 3
 adders sit between columns 0 and 1 and between columns 2 and 3.
 
 Tiles route on M1 to M5. The top routes on M1 to M7 and crosses the tiles
-on M6 and M7. M8 and M9 carry power. The tile's grid ends in M5 straps,
-which are its supply pins. The top's grid runs M8 and M9 as a mesh, with
-M6 and M7 straps down to the tiles' M5 straps and M7 straps down to rails
-on M1 and M2 in the top's own rows. It is fed from micro-bumps every 50 um
-along the M9 straps, in rows centred on the die, so that the outer rows lie
-20.4 um inside the north and south edges. The static IR-drop limit of 2% a
-rail is shared out as 0.5% in the tile and 1.5% in the top, because the
-drops add.
+on M6 and M7. M8 and M9 carry power (section 7.6).
 
 7.4 First synthesis
 -------------------
@@ -509,6 +503,130 @@ Spine                                  13.770 um (51 rows, 49 usable)
 Die                                    312.066 x 284.310 um (1.098:1)
 Spine utilization at placement         57.5%
 =====================================  ==================
+
+7.5 Outline at RTL freeze
+-------------------------
+
+The outline is frozen with the RTL (section 9). It is the outline of the
+layouts of record, tile run 5 and top run 8 in the run records, and run 8
+rebuilt both levels from synthesis. The rules of section 7.4 are applied
+to the synthesis of the frozen RTL. The tile core, sized for a width of
+about 1.14 times its height, and the spine's cell rows each hold their
+level's synthesized cell area at 58% utilization, with every flop counted
+at the size of its scan flop. The areas are listed below.
+
+=====================================  ==================  ==================
+Figure                                 Tile                Top, tiles aside
+=====================================  ==================  ==================
+Flops                                  2,363               3,224
+Cell area as synthesized               2,531.8 um2         2,279.0 um2
+Cell area with scan flops              2,704.1 um2         2,514.1 um2
+Area of the rows for cells             4,661.4 um2         4,401.1 um2
+Utilization of those rows              58.0%               57.1%
+=====================================  ==================  ==================
+
+The outline that follows from these areas is given in the next table. Tile
+origins are the lower left corners of the tiles' bounding boxes, mirrored
+tiles included, and lie on the 0.432 um grid of section 7.4. Along each
+tile edge, one row of halo and eight routing rows of the spine are cut back
+to the edge strips and hold no cells of the spine.
+
+=====================================  ==============================================
+Item                                   Value
+=====================================  ==============================================
+Tile outline                           73.278 x 64.530 um
+Tile core                              1,349 sites x 237 rows (72.846 x 63.990 um)
+Tile margins                           one row (0.270 um) north and south, four
+                                       sites (0.216 um) east and west
+Channels between columns               5.346 um
+Channels between rows 1, 2 and 3, 4    5.130 um
+Edge strips                            2.160 um along each edge
+Spine                                  136.350 to 155.250 um (18.900 um, 70 rows,
+                                       52 usable)
+Spine cell rows                        138.780 to 152.820 um
+Tile column origins, x                 2.160, 80.784, 159.408 and 238.032 um
+Tile row origins, y, rows 1 to 4       224.910, 155.250, 71.820 and 2.160 um
+Die                                    313.470 x 291.600 um (1.075:1)
+=====================================  ==============================================
+
+Both die areas lie within the goals of the locked limits, as listed below.
+
+======  ==============  ==================
+Block   Die area        Goal
+======  ==============  ==================
+Tile    4,728.63 um2    at most 4,730 um2
+Top     91,407.9 um2    at most 91,410 um2
+======  ==============  ==================
+
+The die is 1.404 um wider and 7.29 um taller than after the first
+synthesis. The RTL changes ahead of tile run 1 (the T4 adder written as a
+prefix tree) made the tile 0.108 um wider and 0.540 um taller. The wider
+tile moved the column pitch up by one grid step to 78.624 um, and the four
+tile rows added 2.16 um of height. The other 5.13 um are 19 more spine
+rows, added in two steps:
+
+- Top run 1 stopped in global routing with 287 overflowing edges, at the
+  west pin window and along the spine at the first two tile columns, where
+  repeaters, the result buffer and the column 0 adders shared 49 cell
+  rows. From top run 2 on, the routing rows along each edge of the
+  spine give the tile pins and the wires along the spine the tracks that
+  cell pins and rails took before. The spine grew by these 16 rows to 67,
+  and global routing ended with no overflow.
+- The registered access decode (commit ``f5e6c37``, section 9) and the
+  synthesis of top run 6 took the top's own cells from 2,149.7 to
+  2,279.0 um2, which needed three more cell rows.
+
+7.6 Power grid and micro-bumps
+------------------------------
+
+The package feeds the block from a micro-bump array at 50 um in both
+directions, with VDD and VSS sites alternating as a checkerboard. The array
+is centred on the die and holds every site whose pad lies wholly on it.
+Each bump lands on M9 of its own net, no metal of the other net lies under
+its pad, and sign-off feeds the grid at the bumps only. The model is listed
+below.
+
+=====================================  ==============================================
+Item                                   Value
+=====================================  ==============================================
+Sites                                  6 x 6, at x = 31.735 + 50 i and y = 20.800 +
+                                       50 j um (i, j = 0 to 5)
+Nets                                   VDD where i + j is even, so the south-west
+                                       site is VDD, and VSS elsewhere
+Bumps a rail                           18, one for every 5,078 um2 of die
+Pad                                    25 um across
+Feed points                            5 a bump, on the centre strip of its
+                                       landing, spread over the pad's 25 um
+=====================================  ==============================================
+
+Because every bump column holds both nets, M9 cannot run the die's full
+height under the bumps. Each bump gets a landing of its own, and full M9
+straps run only in the 25 um gaps between the pads. The deck allows no M8
+or M9 wider than 2 um, so wide metal is built from 2 um strips. The grid's
+layers are given in the next table.
+
+======  =====================================================================
+Layer   Shapes
+======  =====================================================================
+M9      landing under each bump: five 2 um strips at 3.2 um pitch, up to 48
+        um long and 2 um short of the next landing, with cut arrays to every
+        M8 strap of its net beneath them. Four full-height 2 um straps in
+        each gap between bump columns, 5 um apart, the nets alternating
+M8      2 um straps across the die, 10 um pitch for each net, VDD and VSS
+        5 um apart
+M7      pairs of 0.544 um straps 1.0 um apart at an eighth of the column
+        pitch (9.828 um), one pair centred in every channel between
+        columns, and a pair of 0.288 um straps in each edge strip beside
+        the tiles
+M6      0.288 um straps across each tile at 5.4 um pitch, 2 um clear of the
+        tile's north and south edges, down to the tile's M5 supply straps
+M1, M2  rails of the top's own rows, both layers along every rail
+======  =====================================================================
+
+The static IR-drop limit of 2% a rail is shared out as 0.5% in the tile and
+1.5% in the top, because the drops add. The tile is fed over its M5 supply
+pins in its own sign-off run, and the top's run takes the tiles' power from
+the tile's own run.
 
 8. Clock tree and port budgets
 ==============================
