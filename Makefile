@@ -492,6 +492,13 @@ runs/vre_top_route.png: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/picture.sha256
 	    PICTURE_HIDDEN='M1 V1 M8 V8 M9'
 	convert $(TOP_WORK)/route_picture.png -colors 16 $@
 
+# The supply mesh alone, with the M9 landings under the micro-bumps.
+runs/vre_top_grid.png: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/picture.sha256
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/picture.tcl RUN_LOG_NAME_STEM=picture_grid \
+	    PICTURE_ODB=$< PICTURE_WIDTH=800 PICTURE_FILE=$(TOP_WORK)/grid_picture.png \
+	    PICTURE_HIDDEN='M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7'
+	convert $(TOP_WORK)/grid_picture.png -colors 16 $@
+
 # ----------------------------------------------------------------------------
 # Sign-off feed points
 # ----------------------------------------------------------------------------
@@ -537,7 +544,7 @@ top-clock: $(TOP_CLOCK_REPORTS)
 
 top-timing: $(TOP_ROUTE_REPORTS)
 
-top-picture: runs/vre_top_gpl.png runs/vre_top_route.png
+top-picture: runs/vre_top_gpl.png runs/vre_top_route.png runs/vre_top_grid.png
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS) $(TOP_WORK)/objects $(TOP_WORK)/outline.mk \

@@ -81,3 +81,34 @@ No.  Failing case                                      Severity  Fix            
      lifetime or clear, so an overflow of one step               step is drained, and cleared by writing 1. A
      could read as clean after the next.                         new overflow on the edge of a clear wins.
 ===  ================================================  ========  ================================================  ==================================
+
+3. Findings on the implementation
+=================================
+
+A reading of the signed-off layouts of top run 8 against the plan found the
+cases below. Each fix was carried into top run 9 and its sign-off runs.
+
+===  ================================================  ========  ================================================  ==================================
+No.  Failing case                                      Severity  Fix                                               Covered by
+===  ================================================  ========  ================================================  ==================================
+14   The top's IR-drop run fed each rail from a bump   high      The bumps are modelled as the plan's array, 50    top sign-off check ``ir`` on the
+     every 50 um along every M9 strap: 72 VDD and 78             um both ways as a checkerboard, each on an M9     bump sites that
+     VSS bumps on a 313 x 292 um die, four times the             landing of its own net (specification, section    ``make top-bumps`` writes from
+     plan's 18 a rail. Its 0.79% and 0.68% did not               7.6). On run 8's grid the array gave 2.48%        the database, top run 9
+     show that the grid meets 1.5%.                              (VDD) and 2.89% (VSS), so M8 and M9 were
+                                                                 rebuilt at 2 um with more straps.
+15   The outline was not in the limits, and the        low       The die areas of both levels are goals of the     sign-off goal ``die_area_um2``
+     specification gave only the first synthesis's               locked limits, and the specification gives the    at both levels, top run 9
+     outline, 7.29 um lower than the layouts of                  frozen outline with its derivation (section
+     record.                                                     7.5).
+16   The tile's draw left one control mutant alive,    medium    A testbench of the tile alone overflows every     the tile's mutant check, 20 of
+     the lost reset of word 13's sticky bit, which               word and resets the tile in mid-step. It is an    20 control mutants caught
+     shows only after 2^23 pairs on one lane.                    extra bench of the tile's sign-off run.
+17   Counter saturation at 2^32 - 1 and a drop or an   medium    A unit testbench of the status registers drives   ``make unit-bench`` in
+     overflow on the edge of its clear were not                  the clears and pulses on chosen edges, with       continuous integration, and its
+     checked anywhere, because an APB write cannot               counters preloaded. Every case passes on the      failure on a wrapping counter
+     be placed on a chosen core edge.                            RTL, so the RTL is unchanged.
+18   The DRC deck judges 192 of the top's 960          low       More window draws were run on the final GDS.      ``--only drc --seed N`` runs of
+     windows in a run, so most of the die was never              The reports do not name their windows, so the     top run 9
+     judged.                                                     distinct windows cannot be counted.
+===  ================================================  ========  ================================================  ==================================

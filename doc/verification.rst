@@ -256,12 +256,15 @@ mutants, control logic       20 of 20 caught; the one survivor of the first
                              holds a pair in T3 under stall through the reset
 ===========================  ======================================================
 
-The tile's own sign-off run draws mutants from the tile's RTL alone and
-caught 30 of 30 and 19 of 20 (run 5 of the tile). The survivor holds a
-value at 0 in the reset branch of the sticky bit of word 13. Either it
-changes nothing, since that bit resets to 0, or it shows only after an
-overflow of word 13, which takes 2^23 pairs on one lane. No run within the
-bench's time reaches that, so it is listed here as a miss of the bench.
+The tile's own sign-off run draws mutants from the tile's RTL alone. On the
+top's bench it caught 30 of 30 and 19 of 20 (run 5 of the tile). The
+survivor held a value at 0 in the reset branch of the sticky bit of word
+13, which shows only after an overflow of word 13, and that takes 2^23
+pairs on one lane. The tile's own testbench (section 7) overflows every
+word and then resets the tile, and with it the tile's draw caught 30 of 30
+and 20 of 20 (top run 9's tile sign-off). Its ``overflow +group=2`` run
+kills the survivor at the first drain, because the mutant can never set
+the sticky bit of word 13.
 
 The long ``overflow`` run (section 6) passes, with ``OVF_WORD`` reading
 0x040040 and ``OVF_TILE`` 0x0202, in 8,393,100 edges and about 16 minutes.
@@ -284,9 +287,73 @@ edge and the next, after the second reset, with equal positions and opposite
 forces. They cancel only if both are taken, and lane 3 must then count 0 or 2
 drops.
 
-The following rules are not checked at the pins:
+The following rules are not checked at the pins, because a counter needs
+2^32 drops to saturate and an APB write cannot be placed on a chosen core
+edge. The unit testbench of the status registers (section 7) checks them
+at the ports of ``vre_status``:
 
-- The counter saturation at 2^32 - 1, which needs 2^32 drops on one lane.
-- A drop or an overflow on the same edge as its clear, because an APB write
-  cannot be placed on a chosen core edge.
-- ``scan_out``, which the specifications do not define in functional mode.
+- The counter saturation at 2^32 - 1.
+- A drop on the same edge as its counter's clear, and an overflow on the
+  same edge as its status clear.
+
+``scan_out`` is not checked in functional mode, which the specifications do
+not define.
+
+7. Unit and tile testbenches
+============================
+
+Two testbenches drive a single module at its own ports, for rules that the
+top's bench cannot reach in its time. Both are listed below.
+
+===================  ==============================  =========================================
+Testbench            Run by                          Checks
+===================  ==============================  =========================================
+``vre_tile_tb``      the tile's sign-off run, as an  one tile at its pins, drain bus and drop
+                     extra bench, in its mutant      pulse checked on every edge against a
+                     check                           model of the block specification's
+                                                     sections 2 and 3
+``vre_status_tb``    ``make unit-bench``, in         the status registers at the ports of
+                     continuous integration          ``vre_status``, every register read back
+                                                     against a model of the interface
+                                                     specification's section 4.2
+===================  ==============================  =========================================
+
+The run ``pipeline`` of ``vre_tile_tb`` covers product corners, range
+edges, pairs discarded during a drain, stalls that freeze the end-of-step
+token in each of T0 to T3, and resets under stall and in mid-drain. Each
+run ``overflow +group=G`` drives the six words of group G past +2^55 or
+below -2^55 in about 8.4 M pairs and checks the drained words and overflow
+bits bit for bit. It then drives them past the range again, resets the tile
+in mid-step, and checks that the next step, whose first pairs arrive on the
+first edge after the reset, drains 24 zero words with no overflow bit. Each
+overflow run takes about two minutes under Verilator, so the tile's mutant
+check takes about ten minutes on four threads.
+
+``vre_status_tb`` presents each access as the core port does, the address
+held for one edge and ``access`` high for exactly one cycle, and drives
+``drop_pulse``, ``tile_ovf`` and the totals on chosen edges. A counter is
+preloaded near 2^32 - 1 by writing its register from the bench. The three
+cases below were checked on every counter and every status bit, and all
+pass (``STATUS UNIT PASS``, 7,334 checks in under a second).
+
+================================================  =====================  =======
+Case                                              Expected               Result
+================================================  =====================  =======
+counter preloaded to 2^32 - 3, then five drops    stays at 2^32 - 1      pass
+drop on the edge of its counter's clear           count is 1             pass
+overflow on the edge of its ``OVF_WORD`` or       bit stays set          pass
+``OVF_TILE`` clear
+================================================  =====================  =======
+
+Continuous integration also runs the bench on a copy of the RTL with
+``tests/cases/status_counter_wraps.patch``, which lets the counters wrap,
+and requires it to fail with a mismatch.
+
+The following are not covered by these testbenches:
+
+- ``vre_tile_tb`` checks no word that ends exactly at 2^55 - 1 or -2^55
+  without an overflow bit. The top's long ``overflow`` run covers those.
+- Extra benches do not count at a release, so the control mutants stand at
+  19 of 20 by the top's bench alone.
+- ``vre_status_tb`` runs under Icarus only, with the clock gate's
+  behavioural model, and with ``test_enable`` low.

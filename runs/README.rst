@@ -33,6 +33,7 @@ vre_top_route 5        GDS             -80.5     -3,024    +5.5       0         
 vre_top_route 6        GDS             +25.7     0         +11.8      0         0              3,281.5
 vre_top_route 7        GDS             +36.3     0         +19.4      0         0              3,289.7
 vre_top_route 8        GDS, sign-off   +36.3     0         +19.4      0         0              3,289.7
+vre_top_route 9        GDS, sign-off   +38.6     0         +19.4      0         0              3,289.7
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -54,4 +55,6 @@ sign-off's. Run 6 failed only the clock check (clock-pin slew) and the
 stale pending rows; run 7 ends SIGNOFF PASS. Run 8 is one ``make signoff`` from a
 clean clone of commit ``4332d54``: it rebuilt both levels, passed both
 whole sign-off runs, the own checks and the hand-off check, and its final
-DEF and netlists equal those of tile run 5 and top run 7.
+DEF and netlists equal those of tile run 5 and top run 7. Run 9 rebuilt the
+top from its floorplan on the grid for the micro-bump array and passed both
+whole sign-off runs and the own checks.

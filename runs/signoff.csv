@@ -30,8 +30,8 @@ vre_top,hold_slack_ns,0.019393
 vre_top,lane_rate,1
 vre_top,max_delays_ns,10.889
 vre_top,period_ns,0.889
-vre_top,power_mw,97.1018
-vre_top,setup_slack_ns,0.036334
+vre_top,power_mw,97.1198
+vre_top,setup_slack_ns,0.038612
 vre_top,synth_cells,15894
 vre_top,throughput_gpairs_per_s,17.9978
 vre_top,timed_endpoints,20002
