@@ -1,0 +1,431 @@
+.. ============================================================================
+.. integration.rst  Integration notes for the pair-force cluster
+.. ============================================================================
+
+=====================================
+Olavarria-VRE integration notes
+=====================================
+
+Olavarria-VRE is placed beside each cluster of 16 pair-force pipelines. It
+takes one pair a lane a cycle at 1.125 GHz, sums the pair virial exactly and
+returns 24 totals a step on its result link. These notes are read with the
+interface specification, which gives the ports, the register map and the
+access rules, and they do not repeat it.
+
+The layouts of record are tile run 5 and top run 9 in the run records. Top
+run 9 was built on tile run 5's views and judged with the tile's whole
+sign-off run of the same day, so a figure of the tile's own sign-off is
+given as tile run 5's.
+
+1. Outline and pins
+===================
+
+1.1 Outline
+-----------
+
+The block ``vre_top`` is a hard macro of 313.470 x 291.600 um (91,407.9 um2,
+run 9), with its origin at the lower left corner. It is built and
+characterized in one orientation (R0), with the lanes on the north and south
+edges, the control ports on the west edge and the test ports on the east
+edge. Its LEF gives no SYMMETRY, so it is placed R0.
+
+The pins lie on the block's own routing tracks (run 9), M4 and M5 at a
+pitch of 0.048 um from 0.012 um and M6 at 0.064 um from 0.016 um. With the
+kit's track offsets in the cluster, an origin on a multiple of 0.048 um in x
+and of 0.192 um in y keeps every pin on a track.
+
+The block's LEF obstructs M1 to M9 over the whole outline, so nothing of the
+cluster is routed across the block. M8 and M9 carry the block's own power
+grid (section 2), and signals reach the pins only from outside the outline.
+
+1.2 Pins of the block
+---------------------
+
+The block has 2,349 signal ports and the supplies ``VDD`` and ``VSS``
+(run 9). The pin table below is written by ``scripts/pin_table.py`` from
+run 9's final database and is grouped by port group, with the lanes in lane
+order. Positions run east from the west edge along the north and south
+edges, and north from the south edge along the west and east edges. On the
+west and east edges the bits of a bus alternate between M4 and M6 and run in
+bit order on each layer, so the LEF gives the place of each bit.
+
+.. include:: integration_pins.rst
+   :start-after: .. pins of vre_top
+   :end-before: .. end of vre_top
+
+Lanes 0 to 7 enter on the north edge and lanes 8 to 15 on the south edge,
+two lanes over each tile column, as the block specification, section 7.3
+(Tile placement), places the tiles. Each lane pin drives its tile's T0
+registers through an edge buffer, so the lane port registers are inside the
+tiles.
+
+1.3 Tile
+--------
+
+The tile ``vre_tile`` is a hard macro of 73.278 x 64.530 um (tile run 5). It
+is placed R0 in tile rows 1 and 2 and mirrored (MX) in rows 3 and 4 (run 9).
+Its LEF obstructs M1 to M5 over the tile, and the top crosses it on M6 and
+M7. The pins of the tile are listed below (tile run 5).
+
+.. include:: integration_pins.rst
+   :start-after: .. pins of vre_tile
+   :end-before: .. end of vre_tile
+
+2. Power
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, and its power and IR
+figures are given at TT (0.70 V). The package feeds it from micro-bumps on
+the block's own M9 landings, one net a bump, in the array of the block
+specification, section 7.6 (Power grid and micro-bumps). Sign-off feeds the
+grid at the bumps only, so the block expects no supply connection from the
+cluster's grid. The tiles are fed over their M5 supply straps from the
+top's grid.
+
+The top's static IR drop is analysed with ideal supplies at the bump feed
+points. The array as analysed and the drop it gives are listed below.
+
+=====================================  ==============================
+Item                                   Value
+=====================================  ==============================
+Bumps, VDD and VSS                     18 and 18, 50 um pitch, checkerboard
+Feed points a rail                     90, five under each 25 um pad
+Worst static drop, VDD                 0.88% (6.13 mV at a tile pin)
+Worst static drop, VSS                 0.95% (6.66 mV at a tile pin)
+Run                                    run 9, sign-off at TT
+=====================================  ==============================
+
+Power on the bench's ``workload`` run is 97.1 mW at TT (0.70 V, 25 C) with
+``clk_core`` at 889 ps and ``clk_apb`` at 10 ns (run 9). Each tile counts
+with the 5.83 mW of its own sign-off (tile run 5). The share is given below.
+
+=====================================  ==============  ===============
+Part                                   Power (mW)      Run
+=====================================  ==============  ===============
+16 tiles, 5.83 mW each                 93.3            tile run 5
+Top's own cells                        3.86            run 9
+of which the clock tree                1.12            run 9
+of which leakage                       0.05            run 9
+Whole block                            97.1            run 9
+=====================================  ==============  ===============
+
+The supply current is therefore about 139 mA a rail. The leakage of one tile
+is 0.07 mW (tile run 5), about 1.14 mW for the block. Activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+The static IR-drop limit is 2% a rail for the block, shared out as 0.5% in
+the tile and 1.5% in the top because the drops add. Each level's budget and
+drop are listed below.
+
+=====================================  ==========  ==============  ===============
+Level                                  Budget      Measured        Run
+=====================================  ==========  ==============  ===============
+Tile, from its M5 supply pins          0.5%        0.16%           tile run 5
+Top, from the bumps to the tile pins   1.5%        0.95%           run 9
+=====================================  ==========  ==============  ===============
+
+The two budgets take the whole 2%, so none of it is set aside for the
+chip's grid and package up to the bumps. Measured, the block leaves 0.96%
+(VDD) and 0.89% (VSS) of the 2% a rail to the chip, which is 2% less the
+tile's 0.16% and the top's drop.
+
+3. Clocks
+=========
+
+Both clocks enter at the middle of the west edge on M4 (section 1.2).
+``clk_core`` runs at 889 ps and ``clk_apb`` at 10 ns. The two are
+asynchronous. Every crossing between them is synchronized inside the block,
+as the block specification, section 5.2 (Crossings), describes, so the
+cluster need not relate their phases.
+
+The top's tree is a trunk along the spine with a balanced tap to each tile's
+clock pin, and the top's own flops are balanced to the tiles' internal
+latency. The port budgets of section 4 count from the mean clock arrival at
+the registers of the top. The pair pipelines, the dispatch unit and the
+scheduler must clock the registers that launch into or capture from the
+block at that same latency behind the edge at the block's ``clk_core`` pin,
+the first row of the table below. The APB master is balanced to the mean
+arrival of ``clk_apb`` in the same way.
+
+The insertion delays at SS and FF are listed below. The mean arrivals and
+the port registers are sign-off's (run 9, clocks check, with a BUFx2 driving
+each clock pin). The flops of both levels are those of flat timing over both
+levels' final netlists and SPEF (run 9, clock insertion report), counted
+from the clock pin. Skew is the spread of the flops' arrivals midway between
+early and late.
+
+=============================================  ==================  ==================
+Figure                                         SS (ps)             FF (ps)
+=============================================  ==================  ==================
+``clk_core``, mean at the top's registers      438.8               269.8
+``clk_core``, 167 port registers, least        420.1               254.2
+``clk_core``, 167 port registers, most         at most 457.5       at most 285.3
+``clk_core``, every flop of both levels        364.0 to 510.0      229.2 to 314.6
+``clk_core``, the top's own flops              387.3 to 510.0      236.5 to 314.6
+``clk_core``, the tiles' flops                 364.0 to 472.6      229.2 to 300.2
+``clk_core``, skew across the tiles' flops     51.1                35.9
+``clk_core``, skew across every flop           85.1                49.3
+``clk_apb``, mean at the top's registers       173.8               94.8
+``clk_apb``, 70 port registers, least          162.6               89.1
+``clk_apb``, 70 port registers, most           at most 185.0       at most 100.6
+``clk_apb``, every flop                        151.9 to 195.9      83.5 to 105.7
+=============================================  ==================  ==================
+
+Sign-off reports the port register farthest from the mean, and at both
+corners it lies below the mean. The least arrival is therefore that
+register's, and the most is bounded by the same distance above the mean
+(for ``clk_core`` 18.7 ps at SS and 15.5 ps at FF). Sign-off holds every
+port register within 5% of its clock's period of the mean, which is
+44.45 ps for ``clk_core``. The limits are 595 ps of insertion from the pin
+to every flop and 100 ps of skew across the tiles' flops.
+
+4. Port timing
+==============
+
+The port budgets are those of the mode SDCs, and they count from the mean
+clock arrival at the top's registers (section 3). A maximum input delay is
+the latest time after that arrival at which the cluster may present an
+input at the pin. A maximum output delay is the time that the cluster keeps
+for itself ahead of the next edge, so the block presents the output by the
+period less that time. Every minimum is 0, so an input may change from the
+mean clock arrival on and an output changes no earlier than it.
+
+The budgets by port group and mode are listed below.
+
+=============================================  =======  ========  =========  ==========
+Ports                                          Dir      Clock     func (ps)  shift (ps)
+=============================================  =======  ========  =========  ==========
+``lane_*``                                     in       clk_core  400        400
+``bcast_*``                                    in       clk_core  445        445
+``stall``                                      in       clk_core  485        485
+``res_ready``                                  in       clk_core  355        355
+``res_valid``, ``res_data``, ``res_tag``       out      clk_core  355        355
+``busy``                                       out      clk_core  445        445
+``apb_*``                                      in, out  clk_apb   4,000      4,000
+``scan_in``, ``scan_out``, chains 0 to 70      in, out  clk_core  355.6      4,000
+``scan_in``, ``scan_out``, chain 71            in, out  clk_apb   4,000      4,000
+=============================================  =======  ========  =========  ==========
+
+The modes differ in their clocks and held inputs as given below. Both take
+25 ps of setup and 8 ps of hold uncertainty and 5% derates for OCV, early
+and late, on cells and nets. Timing was signed off at SS (0.63 V, 100 C)
+for setup and hold and at FF for hold.
+
+=====  ============  ===========  ======================================
+Mode   ``clk_core``  ``clk_apb``  Held by case analysis
+=====  ============  ===========  ======================================
+func   889 ps        10 ns        ``scan_en`` 0, ``test_mode`` 0
+shift  10 ns         10 ns        ``scan_en`` 1, ``test_mode`` 1
+=====  ============  ===========  ======================================
+
+The resets are not budgeted as data. ``rst_core_n`` and ``rst_apb_n`` are
+asynchronous and have no hold check. Every path from a reset pin is bounded
+to one core period of the mode, and the wire from each pin to the first
+stage of its synchronizers to 889 ps in both modes. ``scan_en`` and
+``test_mode`` are static in both modes and are not timed as switching
+inputs.
+
+Sign-off assumed a BUFx2_ASAP7_75t_L driving every input, the clock pins
+included, and a load of 4 fF on every output. The slew limit is 320 ps on
+every pin of the design. The hand-off SDCs carry the driver, the load and
+the limit, and the Liberty views do not. A weaker driver or a longer wire
+at a pin lies outside what was signed off.
+
+5. Operation at the cluster
+===========================
+
+5.1 Reset
+---------
+
+The core and APB resets are asynchronous and active low, and each is
+synchronized inside the block. At power-up and at any later reset the
+cluster takes the steps below, which follow the block specification,
+sections 4.1 (Core reset) and 4.2 (APB reset).
+
+1. Run both clocks, with ``scan_en`` and ``test_mode`` low, because test
+   mode bypasses the reset synchronizers.
+2. Drive ``rst_core_n`` and ``rst_apb_n`` low, the first for at least 4
+   ``clk_core`` cycles and the second for at least 4 ``clk_apb`` cycles.
+   They may be released at any phase of the clocks, and no order of release
+   is required.
+3. Present no lane record and no broadcast until ``busy`` is sampled low.
+   It falls at the second edge after ``rst_core_n`` is sampled high, and the
+   first pair or command may be presented at the first edge at which it is
+   sampled low.
+4. Present an i atom before the first pairs. A pair taken before the first
+   i atom after a core reset is computed against an undefined position, as
+   the block specification, section 3.3 (Broadcast), gives.
+
+An APB access made during the core reset completes with ``apb_pslverr`` high
+and writes nothing, as the interface specification, section 4.3 (Access
+timing), gives, so the host makes its first register access after the core
+reset. A core reset loses every total not yet transferred. The APB reset
+changes no control or status register and stops no core traffic.
+
+5.2 Stall, busy and end of step
+-------------------------------
+
+The dispatch unit and the scheduler must keep the rules below, which follow
+the block specification, sections 3.2 (Stall), 3.7 (Result buffer and link)
+and 3.8 (Busy). The outcomes of the cases in which requests meet are given
+in the interface specification, section 3 (Lane and broadcast protocol).
+
+- A record or broadcast presented at edge e is taken exactly when ``stall``
+  was low at edge e - 2 and the core domain is out of reset. A record that
+  is not taken is presented again, so the skid buffer ahead of each lane
+  needs room for 2 records.
+- ``stall`` must be released without waiting for ``busy`` to fall. The token
+  of an end-of-step command is frozen like a pair until it reaches T4, so a
+  stall held until ``busy`` falls stops the drain and the block waits for
+  good.
+- The last pair of a step is presented no later than the edge of its
+  end-of-step command. From the edge after the command, no pair and no
+  command is presented until ``busy`` has been sampled high and then low.
+  An end-of-step command presented while ``busy`` is high is ignored, and a
+  pair taken then is not assured to be counted.
+- ``busy`` falls at the edge that transfers the step's last total, so
+  holding ``res_ready`` low delays the next step. The result buffer holds a
+  whole step, so the drain itself never waits.
+
+6. Test
+=======
+
+Scan is full, and every chain stays in one clock domain, so the chains need
+no lockup latch. The block has 72 chains on ``scan_in[71:0]`` and
+``scan_out[71:0]``, with ``scan_en`` and ``test_mode`` beside them on the
+east edge. The chains are numbered as the interface specification, section
+1 (Ports of the block), gives.
+
+The chain lengths are those of run 9's chain reports, and the polarity at
+``scan_out`` is that of run 9's scan shift check, in which all 72 chains
+shifted on the final netlists. The chains are listed below.
+
+===================  ===========  ======  =====================
+Chains               Clock        Flops   ``scan_out`` polarity
+===================  ===========  ======  =====================
+4k (each tile)       clk_core     590     true
+4k + 1 to 4k + 3     clk_core     591     inverted
+64                   clk_core     454     true
+65                   clk_core     451     inverted
+66                   clk_core     445     inverted
+67                   clk_core     455     inverted
+68                   clk_core     450     true
+69                   clk_core     450     true
+70                   clk_core     444     true
+71                   clk_apb      75      inverted
+===================  ===========  ======  =====================
+
+The chains hold 41,032 flops in all, 37,808 of them in the tiles. ``scan_en``
+high selects the scan inputs of every flop. ``test_mode`` high holds every
+clock gate open and lets the reset pins reach the flops directly, past
+their synchronizers. Both must be low in functional operation.
+
+The shift mode runs both clocks at 10 ns with ``scan_en`` and ``test_mode``
+high. Each scan port has 40% of its chain's clock period each way (4.0 ns),
+the other ports keep the budgets of section 4, and the reset pins are timed
+as data at the shift clocks, bounded to 10 ns. In shift the block met setup
+by 333.9 ps at SS and hold by 19.4 ps at FF (run 9, sign-off).
+
+7. Views
+========
+
+``make handoff`` writes the views of both levels into ``build/handoff``, one
+folder a level, with a manifest of their checksums. It writes each Liberty
+corner in a session of its own, with only that corner loaded, because a
+session with several corners gives the fast view the slow clock-to-output.
+It then checks that every file is present, that no view is older than its
+database and that the views of each level agree, and only then writes the
+manifest. On run 9 the check passed with 18 files. ``make signoff`` runs the
+same target last.
+
+Every view of the top is run 9's, and every view of the tile is written
+from tile run 5's layout. The tile's LEF and Liberty are the views on which
+run 9 built the top. The views are listed below.
+
+========================  ===========================================================
+View                      How it was made
+========================  ===========================================================
+GDS                       written by each level's final stage, the top's with the
+                          tile's routed GDS merged
+LEF                       ``write_abstract_lef -bloat_occupied_layers`` on the final
+                          database
+Liberty, SS, TT, FF       ``write_timing_model`` on the final database with its SPEF,
+                          one corner a session, the top's with the tile's view of
+                          the same corner
+Netlist                   written by each level's final stage
+SPEF                      extracted by each level's final stage
+SDC, func and shift       the sign-off SDC of the mode, read on the final database
+                          at SS and written out whole
+========================  ===========================================================
+
+The corners are those of the kit's libraries, as the Liberty files name
+them below. ASAP7 has one set of RC rules, so one SPEF serves every corner.
+
+======  =================================  =======  ===========
+Corner  Liberty libraries                  Voltage  Temperature
+======  =================================  =======  ===========
+SS      ``vre_top_ss``, ``vre_tile_ss``    0.63 V   100 C
+TT      ``vre_top_tt``, ``vre_tile_tt``    0.70 V   25 C
+FF      ``vre_top_ff``, ``vre_tile_ff``    0.77 V   0 C
+======  =================================  =======  ===========
+
+Each Liberty view holds one macro cell with the capacitance of every pin,
+setup and hold arcs of every input that reaches a register, against the
+rising edge of its clock, clock-to-output arcs of every output, and the
+least and greatest clock tree path of each clock. The top's least
+``clk_core`` path at SS is 216.9 ps, well below the earliest flop of section
+3 (364.0 ps), which points to paths that end at the tiles' clock pins and
+leave out the tiles' own tree. That was read from the figures, not traced.
+The cluster is balanced to section 3 instead. The
+``area`` of a view is that of the cells placed in it, the tiles included
+(49,705.8 um2 for the top and 2,901.1 um2 for the tile), and not that of
+its outline.
+
+The Liberty views leave out power, slew and capacitance limits, derates and clock
+uncertainty, and the port budgets. They were written with only the clocks
+defined and no case analysis, so the scan and test inputs have arcs like
+any data input, and the resets have setup and hold arcs that stand in for
+the bounds of section 4. The cluster's own constraints must add these.
+
+The SDC of each mode names a register's clock pin inside the block as the
+reference of its port delays (the register nearest the mean arrival), so it
+applies to the netlist with its SPEF and not to the Liberty view.
+
+The top's LEF gives ``VDD`` and ``VSS`` shapes on M1, M2, M7, M8 and M9.
+Its M9 shapes are the bump landings and the straps between them of the
+block specification, section 7.6, so a bump of the package lands on the
+landing of its net at each site.
+
+8. What was not checked
+=======================
+
+The following were not run or not checked, and are stated so:
+
+- The top's DRC was judged on the windows that the deck draws, 192 of the
+  die's 960 a draw, in the whole run 9 and in the further draws of the top's
+  run record, which all pass. The reports do not name their windows, so
+  the distinct windows judged were not counted, and the others were not
+  run.
+  The tile's deck ran on 36 of its 56 windows (tile run 5, with two more
+  draws). Markers in the rules that stock blocks break too (191,311 on the
+  top in run 9) are not judged.
+- The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
+  cells' pins and extracted no device, and the top's run traced the tiles
+  to their pins only.
+- The top's bench does not reach at the pins the counter saturation at
+  2^32 - 1 or a drop or an overflow on the same edge as its clear. These
+  rules are checked only at the ports of the status registers, by the unit
+  testbench of the verification plan, section 7 (Unit and tile
+  testbenches).
+- By the top's bench alone, the tile's control mutants stand at 19 of 20
+  (tile run 5). The survivor, a reset branch of the sticky bit of word 13,
+  shows only after 2^23 pairs on one lane.
+- ``scan_out`` is not checked in functional mode, where the specifications
+  do not define it.
+- No capture mode (``scan_en`` low with ``test_mode`` high) was timed. Only
+  the functional and shift modes were signed off.
+- The IR drop is static, with ideal supplies at the bump feed points.
+  Dynamic drop was not analysed, and glitch power is left out of the power
+  figures.
+- The greatest arrival at the port registers is bounded, not reported
+  (section 3).

@@ -13,8 +13,9 @@ macro and no SRAM. Throughput is 16 pairs a cycle, 18.0 G pairs/s.
 ![Top after routing (run 9): 16 tiles in four rows, the spine between rows 2 and 3](runs/vre_top_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, the plan review in `doc/design_review.rst` and the
-test plan in `doc/verification.rst`.
+`doc/interface.rst`, the plan review in `doc/design_review.rst`, the
+test plan in `doc/verification.rst` and the notes for cluster integration
+in `doc/integration.rst` (figures of run 9).
 
 ## Status
 
