@@ -11,9 +11,10 @@ export TOP_UTILIZATION = 58
 export TOP_CHANNEL     = 5.0
 export TOP_EDGE_STRIP  = 2.16
 
-# Eight rows (2.16 um) along each edge of the spine are left for routing.
-# With every spine row open to cells, the spine's wires took detours of up
-# to 330 um, and detailed routing began with 30,000 violations.
+# Eight rows (2.16 um) along each edge of the spine are left for routing,
+# so that the tile pins and the wires along the spine keep the tracks that
+# cell pins and rails took. With every spine row open to cells, global
+# routing stopped with 287 overflowing edges (top run 1).
 export TOP_SPINE_ROUTING_ROWS = 8
 
 export FOOTPRINT_TCL        = $(TOP_FLOW_DIR)/pins.tcl
