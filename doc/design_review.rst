@@ -94,9 +94,10 @@ No.  Failing case                                      Severity  Fix            
 14   The top's IR-drop run fed each rail from a bump   high      The bumps are modelled as the plan's array, 50    top sign-off check ``ir`` on the
      every 50 um along every M9 strap: 72 VDD and 78             um both ways as a checkerboard, each on an M9     bump sites that
      VSS bumps on a 313 x 292 um die, four times the             landing of its own net (specification, section    ``make top-bumps`` writes from
-     plan's 18 a rail. Its 0.79% and 0.68% did not               7.6). On run 8's grid the array gave 2.48%        the database, top run 9
-     show that the grid meets 1.5%.                              (VDD) and 2.89% (VSS), so M8 and M9 were
-                                                                 rebuilt at 2 um with more straps.
+     plan's 18 a rail. Its 0.79% and 0.68% did not               7.6). With run 8's M8 and one strip a landing,    the database, top run 9
+     show that the grid meets 1.5%.                              the array gave 2.48% (VDD) and 2.89% (VSS), so
+                                                                 M8 and M9 were rebuilt at 2 um with more
+                                                                 straps.
 15   The outline was not in the limits, and the        low       The die areas of both levels are goals of the     sign-off goal ``die_area_um2``
      specification gave only the first synthesis's               locked limits, and the specification gives the    at both levels, top run 9
      outline, 7.29 um lower than the layouts of                  frozen outline with its derivation (section
