@@ -87,8 +87,8 @@ for byte in run 8) as judged in run 9's tile sign-off; the top's are run
 Nothing is open against the requirements. Not run, and stated so:
 
 - The top's DRC is judged on the windows that the command draws, 192 of
-  960 a draw. Run 9's GDS passed in the whole run and in the further
-  draws listed in the top's run record, section 12.4. The reports do not
+  960 a draw. Run 9's GDS passed in the whole run and in six more draws
+  (seeds 1 to 6, the top's run record, section 12.4). The reports do not
   name their windows, so how many distinct windows were judged was not
   counted, and windows outside the draws were not run.
 - `scan_out` is not checked in functional mode, which the specifications
