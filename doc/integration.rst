@@ -12,10 +12,11 @@ returns 24 totals a step on its result link. These notes are read with the
 interface specification, which gives the ports, the register map and the
 access rules, and they do not repeat it.
 
-The layouts of record are tile run 5 and top run 9 in the run records. Top
-run 9 was built on tile run 5's views and judged with the tile's whole
-sign-off run of the same day, so a figure of the tile's own sign-off is
-given as tile run 5's.
+The layouts of record are those of release 1.0, built by the release run
+(top run 10 in the run records) from RTL to GDS at both levels. Its tile
+gave every figure of tile run 5 again and its top every figure of top run
+9, so the figures below name run 10. A figure of the tile's own sign-off is
+that of the tile's whole run in run 10.
 
 1. Outline and pins
 ===================
@@ -24,12 +25,12 @@ given as tile run 5's.
 -----------
 
 The block ``vre_top`` is a hard macro of 313.470 x 291.600 um (91,407.9 um2,
-run 9), with its origin at the lower left corner. It is built and
+run 10), with its origin at the lower left corner. It is built and
 characterized in one orientation (R0), with the lanes on the north and south
 edges, the control ports on the west edge and the test ports on the east
 edge. Its LEF gives no SYMMETRY, so it is placed R0.
 
-The pins lie on the block's own routing tracks (run 9), M4 and M5 at a
+The pins lie on the block's own routing tracks (run 10), M4 and M5 at a
 pitch of 0.048 um from 0.012 um and M6 at 0.064 um from 0.016 um. With the
 kit's track offsets in the cluster, an origin on a multiple of 0.048 um in x
 and of 0.192 um in y keeps every pin on a track.
@@ -42,8 +43,8 @@ grid (section 2), and signals reach the pins only from outside the outline.
 ---------------------
 
 The block has 2,349 signal ports and the supplies ``VDD`` and ``VSS``
-(run 9). The pin table below is written by ``scripts/pin_table.py`` from
-run 9's final database and is grouped by port group, with the lanes in lane
+(run 10). The pin table below is written by ``scripts/pin_table.py`` from
+run 10's final database and is grouped by port group, with the lanes in lane
 order. Positions run east from the west edge along the north and south
 edges, and north from the south edge along the west and east edges. On the
 west and east edges the bits of a bus alternate between M4 and M6 and run in
@@ -62,10 +63,10 @@ tiles.
 1.3 Tile
 --------
 
-The tile ``vre_tile`` is a hard macro of 73.278 x 64.530 um (tile run 5). It
-is placed R0 in tile rows 1 and 2 and mirrored (MX) in rows 3 and 4 (run 9).
+The tile ``vre_tile`` is a hard macro of 73.278 x 64.530 um (run 10). It
+is placed R0 in tile rows 1 and 2 and mirrored (MX) in rows 3 and 4 (run 10).
 Its LEF obstructs M1 to M5 over the tile, and the top crosses it on M6 and
-M7. The pins of the tile are listed below (tile run 5).
+M7. The pins of the tile are listed below (run 10).
 
 .. include:: integration_pins.rst
    :start-after: .. pins of vre_tile
@@ -92,25 +93,25 @@ Bumps, VDD and VSS                     18 and 18, 50 um pitch, checkerboard
 Feed points a rail                     90, five under each 25 um pad
 Worst static drop, VDD                 0.88% (6.13 mV at a tile pin)
 Worst static drop, VSS                 0.95% (6.66 mV at a tile pin)
-Run                                    run 9, sign-off at TT
+Run                                    run 10, sign-off at TT
 =====================================  ==============================
 
 Power on the bench's ``workload`` run is 97.1 mW at TT (0.70 V, 25 C) with
-``clk_core`` at 889 ps and ``clk_apb`` at 10 ns (run 9). Each tile counts
-with the 5.83 mW of its own sign-off (tile run 5). The share is given below.
+``clk_core`` at 889 ps and ``clk_apb`` at 10 ns (run 10). Each tile counts
+with the 5.83 mW of its own sign-off (run 10). The share is given below.
 
 =====================================  ==============  ===============
 Part                                   Power (mW)      Run
 =====================================  ==============  ===============
-16 tiles, 5.83 mW each                 93.3            tile run 5
-Top's own cells                        3.86            run 9
-of which the clock tree                1.12            run 9
-of which leakage                       0.05            run 9
-Whole block                            97.1            run 9
+16 tiles, 5.83 mW each                 93.3            run 10
+Top's own cells                        3.86            run 10
+of which the clock tree                1.12            run 10
+of which leakage                       0.05            run 10
+Whole block                            97.1            run 10
 =====================================  ==============  ===============
 
 The supply current is therefore about 139 mA a rail. The leakage of one tile
-is 0.07 mW (tile run 5), about 1.14 mW for the block. Activity comes from a
+is 0.07 mW (run 10), about 1.14 mW for the block. Activity comes from a
 simulation without cell delays, so glitch power is left out.
 
 The static IR-drop limit is 2% a rail for the block, shared out as 0.5% in
@@ -120,8 +121,8 @@ drop are listed below.
 =====================================  ==========  ==============  ===============
 Level                                  Budget      Measured        Run
 =====================================  ==========  ==============  ===============
-Tile, from its M5 supply pins          0.5%        0.16%           tile run 5
-Top, from the bumps to the tile pins   1.5%        0.95%           run 9
+Tile, from its M5 supply pins          0.5%        0.16%           run 10
+Top, from the bumps to the tile pins   1.5%        0.95%           run 10
 =====================================  ==========  ==============  ===============
 
 The two budgets take the whole 2%, so none of it is set aside for the
@@ -148,9 +149,9 @@ the first row of the table below. The APB master is balanced to the mean
 arrival of ``clk_apb`` in the same way.
 
 The insertion delays at SS and FF are listed below. The mean arrivals and
-the port registers are sign-off's (run 9, clocks check, with a BUFx2 driving
+the port registers are sign-off's (run 10, clocks check, with a BUFx2 driving
 each clock pin). The flops of both levels are those of flat timing over both
-levels' final netlists and SPEF (run 9, clock insertion report), counted
+levels' final netlists and SPEF (run 10, clock insertion report), counted
 from the clock pin. Skew is the spread of the flops' arrivals midway between
 early and late.
 
@@ -296,8 +297,8 @@ no lockup latch. The block has 72 chains on ``scan_in[71:0]`` and
 east edge. The chains are numbered as the interface specification, section
 1 (Ports of the block), gives.
 
-The chain lengths are those of run 9's chain reports, and the polarity at
-``scan_out`` is that of run 9's scan shift check, in which all 72 chains
+The chain lengths are those of run 10's chain reports, and the polarity at
+``scan_out`` is that of run 10's scan shift check, in which all 72 chains
 shifted on the final netlists. The chains are listed below.
 
 ===================  ===========  ======  =====================
@@ -324,7 +325,7 @@ The shift mode runs both clocks at 10 ns with ``scan_en`` and ``test_mode``
 high. Each scan port has 40% of its chain's clock period each way (4.0 ns),
 the other ports keep the budgets of section 4, and the reset pins are timed
 as data at the shift clocks, bounded to 10 ns. In shift the block met setup
-by 333.9 ps at SS and hold by 19.4 ps at FF (run 9, sign-off).
+by 333.9 ps at SS and hold by 19.4 ps at FF (run 10, sign-off).
 
 7. Views
 ========
@@ -335,12 +336,12 @@ corner in a session of its own, with only that corner loaded, because a
 session with several corners gives the fast view the slow clock-to-output.
 It then checks that every file is present, that no view is older than its
 database and that the views of each level agree, and only then writes the
-manifest. On run 9 the check passed with 18 files. ``make signoff`` runs the
+manifest. On run 10 the check passed with 18 files. ``make signoff`` runs the
 same target last.
 
-Every view of the top is run 9's, and every view of the tile is written
-from tile run 5's layout. The tile's LEF and Liberty are the views on which
-run 9 built the top. The views are listed below.
+Every view of both levels is written from run 10's layouts. The tile's LEF
+and Liberty are the views on which run 10 built the top. The views are
+listed below.
 
 ========================  ===========================================================
 View                      How it was made
@@ -402,13 +403,13 @@ landing of its net at each site.
 The following were not run or not checked, and are stated so:
 
 - The top's DRC was judged on the windows that the deck draws, 192 of the
-  die's 960 a draw, in the whole run 9 and in the further draws of the top's
-  run record, which all pass. The reports do not name their windows, so
-  the distinct windows judged were not counted, and the others were not
-  run.
-  The tile's deck ran on 36 of its 56 windows (tile run 5, with two more
-  draws). Markers in the rules that stock blocks break too (191,311 on the
-  top in run 9) are not judged.
+  die's 960 a draw, in the whole run of run 10 and, on run 9's layout, in
+  the six further draws of the top's run record, which all pass. The
+  reports do not name their windows, so the distinct windows judged were
+  not counted, and the others were not run.
+  The tile's deck ran on 36 of its 56 windows (run 10, and two more
+  draws on tile run 5's layout). Markers in the rules that stock blocks
+  break too (191,311 on the top in run 10) are not judged.
 - The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no device, and the top's run traced the tiles
   to their pins only.
@@ -418,8 +419,8 @@ The following were not run or not checked, and are stated so:
   testbench of the verification plan, section 7 (Unit and tile
   testbenches).
 - By the top's bench alone, the tile's control mutants stand at 19 of 20
-  (tile run 5). The survivor, a reset branch of the sticky bit of word 13,
-  shows only after 2^23 pairs on one lane.
+  (run 10, release bars). The survivor, a reset branch of the sticky bit
+  of word 13, shows only after 2^23 pairs on one lane.
 - ``scan_out`` is not checked in functional mode, where the specifications
   do not define it.
 - No capture mode (``scan_en`` low with ``test_mode`` high) was timed. Only

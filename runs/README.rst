@@ -34,6 +34,7 @@ vre_top_route 6        GDS             +25.7     0         +11.8      0         
 vre_top_route 7        GDS             +36.3     0         +19.4      0         0              3,289.7
 vre_top_route 8        GDS, sign-off   +36.3     0         +19.4      0         0              3,289.7
 vre_top_route 9        GDS, sign-off   +38.6     0         +19.4      0         0              3,289.7
+vre_top_route 10       GDS, release    +38.6     0         +19.4      0         0              3,289.7
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -57,4 +58,8 @@ clean clone of commit ``4332d54``: it rebuilt both levels, passed both
 whole sign-off runs, the own checks and the hand-off check, and its final
 DEF and netlists equal those of tile run 5 and top run 7. Run 9 rebuilt the
 top from its floorplan on the grid for the micro-bump array and passed both
-whole sign-off runs and the own checks.
+whole sign-off runs and the own checks. Run 10 is the release run of release 1.0, one
+``make signoff`` from a clean clone of commit ``751a142``: it rebuilt both
+levels from RTL, passed both whole sign-off runs, the own checks and the
+hand-off check, gave every figure of tile run 5 and top run 9 again, and
+passed the release bars at both levels.

@@ -10,94 +10,86 @@ pipelined adder tree into 60-bit totals and streams them on a valid/ready
 link. The control port is APB on its own 100 MHz clock. The block has no
 macro and no SRAM. Throughput is 16 pairs a cycle, 18.0 G pairs/s.
 
-![Top after routing (run 9): 16 tiles in four rows, the spine between rows 2 and 3](runs/vre_top_route.png)
+![Top as released (run 10): 16 tiles in four rows, the spine between rows 2 and 3](runs/vre_top_route.png)
+
+## Results
+
+Every target of the requirements is listed below against the release run,
+top run 10 (`runs/vre_top_route.rst`, section 13): one `make signoff` on a
+fresh clone of commit `751a142`, which rebuilt both levels from RTL to GDS,
+then `signoff run --release` at both levels on its layouts. Sign-off
+figures are those of the command's whole runs, and the flat, clock and
+share figures those of the project's own checks in the same `make signoff`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Function, bit-exact totals over a sustained workload | every total exact | 16 of 16 bench items pass (top), 15 of 15 (tile) | run 10 |
+| Lanes | 12 to 16 | 16 | run 10, bench `workload` |
+| Pairs per lane per cycle | 1.0 | 16 pairs a cycle at 16 lanes (1.0) | run 10, bench `workload` |
+| Throughput | 18.0 G pairs/s | 17.998 G pairs/s | run 10 |
+| Stall to freeze, release | at most 4 cycles | 2 and 2 cycles | run 10, bench `stall_latency` |
+| Broadcast and stall reach every tile in one cycle | one cycle | met: setup passes in both modes at SS, TT and FF | run 10 |
+| Line and branch coverage | 90% | 100% and 100% | run 10 |
+| Mutants caught, all and control | 85%, 70% | 100%, 100% (top); 100%, 95% (tile, by the top's bench, as a release counts) | run 10, `--release` |
+| Tile setup WNS at SS, 5% OCV, 25 ps uncertainty | 0 ps | +36.9 ps | run 10 |
+| Tile hold WNS, SS and FF, 8 ps uncertainty | 0 ps | +9.6 ps (FF) | run 10 |
+| Top setup WNS at SS, routed | 0 ps | +38.6 ps (sign-off), +25.2 ps (flat, both levels) | run 10 |
+| Top hold WNS, SS and FF, routed | 0 ps | +19.4 ps (sign-off, FF), +9.7 ps (flat, FF) | run 10 |
+| Port budgets (lanes 400, broadcast 445, stall 485, result 355, busy 445 ps; APB 4.0 ns) | as stated | all in the mode SDCs; the sdc check passes (21 of 21) | run 10 |
+| Insertion delay, pin to every flop of both levels | 595 ps | 364.0 to 510.0 ps at SS, 229.2 to 314.6 ps at FF | run 10, flat |
+| Skew across all tiles | 100 ps | 51.1 ps at SS, 35.9 ps at FF | run 10, flat |
+| Clock-pin slew at TT | 60 ps | 32.1 ps at worst, passes at all 3,224 top flops | run 10 |
+| Static IR drop, tile share | 0.5% | 0.16% | run 10 |
+| Static IR drop, top share, 18 bumps a rail | 1.5% | 0.88% VDD, 0.95% VSS | run 10 |
+| SLVT share of cells | 35% | 20.11% (tile), 5.97% (top's own cells, 1,358 of 22,738), 19.21% (whole block, 68,766 of 357,938) | run 10 |
+| Starting utilization, tile and spine | 58% | 58.0% and 57.1%; spine 67.6% after routing | floorplan, run 10 |
+| Channels between tiles | at most 10 um | 5.346 um (x) and 5.130 um (y) | floorplan, run 10 |
+| Outline, aspect and die area | about 1.1:1; 4,730 um2 (tile), 91,410 um2 (top) | 1.075:1; 4,728.63 and 91,407.9 um2 | run 10 |
+| Pin sides | lanes 0 to 7 north, 8 to 15 south, control at mid-west | as placed (pin table of the integration notes, from the final database); CI's floorplan check holds the tile's sides | run 10 |
+| Gated tile flops | 85% | 99.07% (2,341 of 2,363 on the routed tile's netlist) | run 10 |
+| Scan chains | at most 800 flops | 590 to 591 (tile), 444 to 455 and 75 (top); all 72 shift on the final netlists | run 10 |
+| DRC | no class beyond a stock block's | tile and top clean in every window drawn | run 10 |
+| LVS, routing, antennas | clean | both clean (no router marker, no short; the kit has no antenna rules) | run 10 |
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the plan review in `doc/design_review.rst`, the
 test plan in `doc/verification.rst` and the notes for cluster integration
-in `doc/integration.rst` (figures of run 9).
+in `doc/integration.rst`.
 
-## Status
+## Release 1.0
 
-Both levels are signed off. The top was rebuilt as run 9 (`runs/vre_top_route.rst`,
-section 12) on a power grid for the package's micro-bump array: 6 x 6 bumps
-at 50 um, VDD and VSS alternating as a checkerboard, 18 a rail, each on an
-M9 landing of its own net (specification, section 7.6). Earlier runs fed
-each rail from a bump every 50 um along every M9 strap (72 and 78 bumps),
-which the package does not give. Run 9 was built from the flow of commit
-`3554a76`. On its layout:
+Release 1.0 is the layout of commit `751a142` as rebuilt by the release
+run (top run 10). Its `make signoff` ended with every step passed, and the
+release bars gave **SIGNOFF PASS** at both levels (tile 28 passed, top 30
+passed). `runs/signoff.csv` holds the release run's figures. The RTL and
+the outline are frozen (specification, sections 9 and 7.5), and the
+release run rebuilt the layouts of tile run 5 and top run 9 with all of
+their figures (`runs/README.rst`).
 
-- the top was built with `make top-gds` from its floorplan to GDS, and its
-  whole `signoff` run ends **SIGNOFF PASS** (30 passed), IR drop 0.88%
-  (VDD) and 0.95% (VSS) against the top's 1.5%;
-- the tile (layout of tile run 5, unchanged) ends **SIGNOFF PASS** (28
-  passed) in its whole run, now with its own testbench, which catches the
-  last surviving control mutant (20 of 20), and the outline goal;
-- both die areas meet the outline goals of the limits (4,728.63 of 4,730
-  um2 and 91,407.9 of 91,410 um2);
-- the project's own checks pass on run 9: flat timing across both levels
-  at SS and FF in both modes, insertion and skew, SLVT share, gated flops,
-  spine utilization, scan shift through all 72 chains and the four-state
-  simulation; the unit testbench of the status registers passes in CI.
+Handed over for cluster integration, from `make handoff` on the release
+layouts (18 files with a checksum manifest):
 
-The last single `make signoff` from a clean checkout is top run 8 (section
-11, commit `4332d54`, every step passed); run 9 was built in a working
-tree, stage by stage, with the same make targets. The hand-off views of run
-9 were written by `make handoff`, and its check passes.
+- GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of `vre_tile` and
+  `vre_top`;
+- the SDC of each mode (`func`, `shift`) for both levels;
+- the integration notes (`doc/integration.rst`) with the interface and
+  block specifications.
 
-The RTL of both levels is frozen (specification, section 9): a later RTL
-change needs a reason from a report, a review finding or a failing test.
-One change was made after the freeze, with run 5's sign-off slack as its
-reason (specification, section 9). The outline is frozen with it
-(specification, section 7.5).
-
-The tile's figures are those of its layout from tile run 5 (rebuilt byte
-for byte in run 8) as judged in run 9's tile sign-off; the top's are run
-9's.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Function, bit-exact totals over a sustained workload | every total exact | 16 of 16 bench items pass (top), 15 of 15 (tile) | run 9 |
-| Lanes | 12 to 16 | 16 | bench `workload` |
-| Pairs per lane per cycle | 1.0 | 16 pairs a cycle at 16 lanes (1.0) | bench `workload` |
-| Throughput | 18.0 G pairs/s | 17.998 G pairs/s | run 9 |
-| Stall to freeze, release | at most 4 cycles | 2 and 2 cycles | bench `stall_latency` |
-| Line and branch coverage | 90% | 100% and 100% | run 9; in CI |
-| Mutants caught, all and control | 85%, 70% | 100%, 100% (top); 100%, 100% (tile, with its own testbench; 95% control by the top's bench alone) | run 9 |
-| Tile setup WNS at SS, 5% OCV, 25 ps uncertainty | 0 ps | +36.9 ps | run 9 (tile run 5's layout) |
-| Tile hold WNS, SS and FF | 0 ps | +9.6 ps (FF) | run 9 (tile run 5's layout) |
-| Top setup WNS at SS, routed | 0 ps | +38.6 ps (sign-off), +25.2 ps (flat, both levels) | run 9 |
-| Top hold WNS, SS and FF, routed | 0 ps | +19.4 ps (sign-off, FF), +9.7 ps (flat, FF) | run 9 |
-| Tile clock pin to flop, SS | 270 ps budget | 152 to 206 ps | tile run 5 (the flow's report) |
-| Insertion delay, pin to every flop of both levels | 595 ps | 364.0 to 510.0 ps at SS, 229.2 to 314.6 ps at FF | run 9, flat |
-| Skew across all tiles | 100 ps | 51.1 ps at SS, 35.9 ps at FF | run 9, flat |
-| Clock-pin slew at TT | 60 ps | 32.1 ps at worst, passes at all 3,224 top flops | run 9 |
-| Static IR drop, tile share | 0.5% | 0.16% | run 9 (tile run 5's layout) |
-| Static IR drop, top share, 18 bumps a rail | 1.5% | 0.88% VDD, 0.95% VSS | run 9 |
-| SLVT share of cells | 35% | 20.11% (tile), 5.97% (top's own cells, 1,358 of 22,738), 19.21% (whole block, 68,766 of 357,938) | run 9 |
-| Starting utilization, tile and spine | 58% | 58.0% and 57.1%; spine 67.6% after routing | tile trial, run 9 |
-| Outline, die area | 4,730 um2 (tile), 91,410 um2 (top) | 4,728.63 and 91,407.9 um2 | run 9 |
-| Gated tile flops | 85% | 99.07% (2,341 of 2,363 on the routed tile's netlist) | run 9 |
-| Scan chains | at most 800 flops | 590 to 591 (tile), 444 to 455 and 75 (top); all 72 shift on the final netlists | run 9 |
-| DRC | clean | tile clean; top clean in every window drawn (section 12 of the top's run record) | run 9 |
-| LVS, routing, antennas | clean | both clean (no router marker, no short) | run 9 |
-
-## Open
-
-Nothing is open against the requirements. Not run, and stated so:
+Open at release, and stated so:
 
 - The top's DRC is judged on the windows that the command draws, 192 of
-  960 a draw. Run 9's GDS passed in the whole run and in six more draws
-  (seeds 1 to 6, the top's run record, section 12.4). The reports do not
-  name their windows, so how many distinct windows were judged was not
+  960 a draw. The release run's draw passed, and run 9's layout, which
+  gave the same figures, passed six more draws (the top's run record,
+  section 12.4). The reports
+  do not name their windows, so the distinct windows judged were not
   counted, and windows outside the draws were not run.
 - `scan_out` is not checked in functional mode, which the specifications
   do not define.
-- The tile's own testbench counts only in the tile's mutant check: at a
-  release the control mutants stand at 19 of 20 by the top's bench alone.
-- The release run of the current commit (one `make signoff` from a clean
-  checkout, then `--release` at both levels) has not been made; run 8's
-  was, on the earlier grid.
+- The tile's own testbench does not count at a release, so the tile's
+  control mutants stand at 19 of 20 by the top's bench alone (the survivor
+  shows only after 2^23 pairs on one lane).
+- The kit has no LVS deck, so LVS traced metal to cell pins and extracted
+  no device. The IR drop is static. No capture mode was timed.
 
 ## Tools
 
