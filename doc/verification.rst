@@ -264,7 +264,10 @@ pairs on one lane. The tile's own testbench (section 7) overflows every
 word and then resets the tile, and with it the tile's draw caught 30 of 30
 and 20 of 20 (top run 9's tile sign-off). Its ``overflow +group=2`` run
 kills the survivor at the first drain, because the mutant can never set
-the sticky bit of word 13.
+the sticky bit of word 13. In the release run (top run 10) the tile's
+whole run again caught 20 of 20 with its own testbench, and its release
+bars, which count only the top's bench, 30 of 30 and 19 of 20 with the
+same survivor. The top's release bars caught 30 of 30 and 20 of 20.
 
 The long ``overflow`` run (section 6) passes, with ``OVF_WORD`` reading
 0x040040 and ``OVF_TILE`` 0x0202, in 8,393,100 edges and about 16 minutes.
