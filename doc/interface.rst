@@ -106,7 +106,9 @@ Pair presented while ``stall`` applies     not taken, must be presented again
 Broadcast presented while ``stall``        not taken, must be presented again
 applies
 End of step while ``busy`` is high         ignored
-Pair taken while ``busy`` is high          not assured to be counted in any step
+Pair taken while ``busy`` is high          not assured to be counted in any step;
+                                           from release 1.1 it sets its lane's
+                                           ``LATE_PAIR`` bit (section 4.2)
 ``stall`` held high until ``busy`` falls   the drain never starts; not allowed
 ``res_ready`` low                          the total waits; the buffer holds a whole step
 Record or broadcast during a core reset    not taken
@@ -128,13 +130,21 @@ Register                 Address      Access  Reset        Fields
 ``GROUP_EN``             0x000        RW      0x0000000F   3:0 group enables, bit g for group g
 ``OVF_WORD``             0x004        RW1C    0x00000000   23:0 overflow of total w, bit w
 ``OVF_TILE``             0x008        RW1C    0x00000000   LANES-1:0 overflow in tile k, bit k
-``INFO``                 0x00C        RO      see fields   7:0 LANES, 15:8 words a step (24)
+``INFO``                 0x00C        RO      see fields   7:0 LANES, 15:8 words a step (24), 23:16
+                                                           revision (1; 0 before release 1.1)
+``LATE_PAIR``            0x010        RW1C    0x00000000   LANES-1:0 bit k set when lane k's pair is
+                                                           taken while ``busy`` is high after an
+                                                           end-of-step command (release 1.1)
 ``DROP_COUNT`` k         0x100 + 4k   RO, WC  0x00000000   31:0 dropped pairs of tile k, saturating
 =======================  ===========  ======  ===========  =============================================
 
 ``DROP_COUNT`` k exists for k from 0 to LANES - 1. A write of any value
 clears it. A write to ``INFO`` has no effect and returns ``apb_pslverr``
-low.
+low. ``LATE_PAIR`` and the revision field of ``INFO`` exist from release
+1.1. Release 1.0 answers an access to 0x010 with ``apb_pslverr`` high.
+
+A core reset clears ``LATE_PAIR`` like the other registers. An APB reset
+alone leaves every register as it is.
 
 4.2 Status update rules
 -----------------------
@@ -158,6 +168,33 @@ in flight                                either the old or the new enables;
                                          write it between steps
 ``OVF_*`` read during a drain            bits of words not yet drained read
                                          their old values
+=======================================  ======================================
+
+``LATE_PAIR`` follows the rules below, from release 1.1. Edge e is the
+edge that takes an end-of-step command, and a pair is taken at an edge at
+which its ``lane_valid`` bit is high and the lanes are not frozen
+(``stall`` high two edges earlier freezes them, block specification,
+section 3.2). Bit k is set at edge t when lane k's pair is taken at t and
+``busy`` is high at t because of the command taken at edge e, that is for
+e < t up to and including the edge at which ``busy`` falls.
+
+=======================================  ======================================
+Case                                     Outcome
+=======================================  ======================================
+Pair taken at edge e, with the command   no bit; the pair belongs to the
+                                         ending step
+Pair taken at e + 1, during the drain,   bit k set
+or after the drain while ``res_ready``
+holds the last total
+Pair taken on the edge after ``busy``    no bit
+has fallen
+Pair presented while the lanes are       no bit; the pair is not taken
+frozen, ``busy`` high
+Pair presented during a core reset or    no bit
+while ``busy`` is high from a core
+reset
+Bit set and cleared by a write of 1 on   bit stays set
+the same edge
 =======================================  ======================================
 
 4.3 Access timing

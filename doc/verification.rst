@@ -360,3 +360,181 @@ The following are not covered by these testbenches:
   19 of 20 by the top's bench alone.
 - ``vre_status_tb`` runs under Icarus only, with the clock gate's
   behavioural model, and with ``test_enable`` low.
+
+8. Release 1.1
+==============
+
+Release 1.1 adds the status register ``LATE_PAIR`` at 0x010 and the
+revision field of ``INFO``, which reads 1 (interface specification, sections
+4.1 and 4.2). The released testbench is kept as it is. Its release 1.1
+version is a patch applied with the RTL change to a copy of both, which
+``make eco-source`` builds, and the sign-off runs of release 1.1 build the
+bench from that copy. The 12 runs of section 2 are kept, and the new cases
+are placed in the runs that already drive the same situations.
+
+8.1 Register model
+------------------
+
+The scoreboard keeps a model of ``LATE_PAIR`` beside the other registers.
+It sets bit k for each pair that it sees taken on lane k while it expects
+``busy`` high after an end-of-step command, with the stall rule of the
+block specification, section 3.2, deciding which pairs are taken. The model
+is cleared when a core reset begins and by each write of 1, and it is left
+alone while ``busy`` is high from a core reset. Every register check of the
+bench, including the checks after each step, reads ``LATE_PAIR`` back
+against it, so every run ends with the register checked.
+
+A pair presented while ``busy`` is high breaks the dispatch rule of the
+block specification, section 3.8, and may be counted in either step or in
+none. The bench therefore gives every such pair zero force and a
+displacement in range, so it changes no total, no sticky bit and no
+dropped-pair counter whichever step takes it. The scoreboard leaves these
+pairs out of the totals, and a run fails if the bench presents one that
+could change a total. Pairs presented during a core reset also have zero
+force.
+
+8.2 Cases at the pins
+---------------------
+
+The cases of the interface specification, section 4.2, are listed below
+with the run that covers each. Edge e is the edge that takes the command.
+Each case uses lanes of its own and is read back before the next one
+starts, so a bit set on the wrong lane or on a neighbouring edge shows in
+the value read.
+
+=============================================  ===========  ==============  ================
+Case                                           Lanes        Expected        Run
+=============================================  ===========  ==============  ================
+pair on the command's edge                     5, then 8    no bit          ``end_of_step``
+                                               and 11
+pair at e + 1                                  1, 14        bit set         ``end_of_step``
+pairs in the drain at e + 16 and e + 30        7, 10        bit set         ``end_of_step``
+pair on the edge of the last transfer, at      3            bit set         ``end_of_step``
+which ``busy`` falls
+pair of the next step on the edge after        2, 9         no bit          ``end_of_step``
+``busy`` falls
+pairs on three edges that a stall freezes in   0, 6         no bit          ``end_of_step``
+the drain
+pairs on the edge before that freeze and on    15, 12       bit set         ``end_of_step``
+the edge after it
+writes of 0, reads and writes to the other     1, 14        bits kept       ``end_of_step``
+registers
+write of 1 to one bit, then to all             1, 14        bits cleared    ``end_of_step``
+pairs at e + 60 and e + 75, after the drain,   8, 13        bit set, kept   ``backpressure``
+with ``res_ready`` low until e + 90                         to the end
+core reset in mid-traffic after bits were      4, 11        cleared         ``core_reset``
+set, register read next to the ``GROUP_EN``
+access of the first ``clk_apb`` cycle after
+``busy`` falls
+core reset in mid-drain after bits were set    5, 10        cleared         ``core_reset``
+at e + 1
+pairs on every edge from that reset until      6, 13        no bit          ``core_reset``
+``busy`` falls, with ``stall`` low
+third core reset after bits were set,          9, 2         cleared         ``core_reset``
+register read first in the first ``clk_apb``
+cycle after ``busy`` falls
+five APB resets, one of them in mid-traffic    3, 12        bits kept       ``apb_reset``
+with the register read first in the first
+``clk_apb`` cycle after it
+four steps back to back, with pairs on every   all          register zero   ``workload``
+command's edge and on every edge after
+``busy`` falls
+0x010 read and written as a mapped address,    none         no error at     ``groups``
+0x014 among the unlisted addresses                          0x010
+``INFO`` with revision 1                       none         0x00011810      every run
+=============================================  ===========  ==============  ================
+
+The run ``groups`` of release 1.0 used 0x010 as an unlisted address and
+fails on the release 1.1 RTL, which answers it without ``apb_pslverr``. Its
+release 1.1 version uses 0x014 instead.
+
+The bench also checks that the cases ran as placed. ``end_of_step`` fails
+unless exactly one late pair was taken on the edge at which ``busy`` fell,
+two pairs on the edge after it and six late pairs were presented frozen.
+``workload`` fails unless it saw 64 pairs on command edges and 48 on edges
+after ``busy`` fell, and ``core_reset`` fails unless pairs were presented
+between the end of the reset and the fall of ``busy``.
+
+Four versions of the RTL change with one fault each were run through the 12
+runs to confirm that the cases reach the register. The results are below.
+
+==============================================  ===================================
+Fault in ``LATE_PAIR``                          Runs that fail
+==============================================  ===================================
+set while ``busy`` is high from a core reset    ``core_reset``
+set by a pair on a frozen edge                  ``end_of_step``
+no core reset                                   ``core_reset``
+cleared by a write to any register              ``end_of_step``, ``apb_reset``
+==============================================  ===================================
+
+A set and a clear on the same edge cannot be placed from the pins, because
+an APB write cannot be placed on a chosen core edge. The unit testbench
+covers that rule.
+
+8.3 Unit testbench
+------------------
+
+The release 1.1 version of ``vre_status_tb`` drives the new ports of
+``vre_status`` (``lane_valid``, ``busy``, ``frozen`` and ``tile_reset``)
+and models the register as the interface specification, section 4.2, gives
+it at those ports. A bit is set when its ``lane_valid`` bit is high with
+``busy`` high, ``frozen`` low and ``tile_reset`` low. It is run on the
+patched copy by the command below, which takes the RTL and the unit
+testbench from the folder given.
+
+.. code-block:: sh
+
+   scripts/unit_bench.sh --source build/eco/source
+
+Its new cases are listed below, and all pass (``STATUS UNIT PASS``, 10,322
+checks over 6,024 edges).
+
+=======================  ========================================================
+Case                     Checks
+=======================  ========================================================
+``reset``                ``INFO`` reads 0x00011810 and ``LATE_PAIR`` zero
+``unmapped``             0x014 answers unmapped, 0x010 mapped in every read-back
+``late_pair``            each lane's bit set on its own, kept by reads and
+                         writes of 0, cleared by a write of 1, partial clears,
+                         kept by writes to every other address
+``late_pair_rule``       the eight combinations of ``busy``, ``frozen`` and
+                         ``tile_reset`` with pairs on eight lanes
+``late_pair_on_clear``   a set and a clear of the same bit on the same edge
+                         leave it set, on each lane, from set and from clear; a
+                         clear beside a pair held off by ``frozen`` or
+                         ``tile_reset`` wins
+``late_pair_random``     600 random edges, writes and reads against the model
+``reset_again``          a core reset clears the register, and pairs through
+                         the reset and on the ``tile_reset`` edge set nothing
+=======================  ========================================================
+
+The script keeps its other forms. With no option it runs the release 1.0
+unit testbench on ``rtl/``, and ``--patch`` still applies a patch to the
+copy of the RTL, alone or together with ``--source``. A copy of the
+patched RTL in which a write of 1 wins over a set on the same edge fails
+the release 1.1 unit testbench with 178 mismatches in two cases.
+
+8.4 Results
+-----------
+
+The figures below come from the sign-off run ``eco_tb_function`` of the
+release 1.1 configuration, with the checks lock, design, bench, coverage
+and mutants, on the patched copy of the RTL and the testbench.
+
+All 12 runs pass and together simulate in about 2.5 s. The measured
+figures of section 5 are unchanged, and the coverage and mutant checks gave
+the results below.
+
+===========================  ======================================================
+Check                        Result
+===========================  ======================================================
+lines of the RTL             201 of 201 covered
+branches of the RTL          46 of 46 covered
+mutants, all modules         30 of 30 caught
+mutants, control logic       20 of 20 caught
+===========================  ======================================================
+
+The draw of that run placed no mutant in the ``LATE_PAIR`` logic itself, so
+the faults of section 8.2 were run by hand to show that the new cases reach
+it. The gate-level runs and the logic, layout and timing checks of release
+1.1 were not run with this testbench.

@@ -49,6 +49,7 @@ must_fail_with() {
 
 TILE_BASE=build/vre_tile/results/asap7/vre_tile/base
 TOP_BASE=build/vre_top/results/asap7/vre_top/base
+ECO_BASE=build/vre_top/results/asap7/vre_top/eco
 
 # ----------------------------------------------------------------------------
 # Limits, model and function
@@ -59,6 +60,14 @@ step model            python3 -m pytest -q model
 step top_function     signoff run signoff/vre_top.toml  --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 step tile_function    signoff run signoff/vre_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function
 step unit_bench       make unit-bench
+
+# ----------------------------------------------------------------------------
+# Release 1.1: the patched copy, its bench and its unit bench
+# ----------------------------------------------------------------------------
+
+step eco_source       make eco-source
+step eco_function     signoff run signoff/vre_top_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function
+step eco_unit_bench   scripts/unit_bench.sh --source build/eco/source
 
 # ----------------------------------------------------------------------------
 # Own checks on their bad inputs
@@ -89,6 +98,8 @@ step tile_early       signoff run signoff/vre_tile.toml --early $TILE_BASE/3_3_p
 
 step top_synth        make top-synth
 step top_early        signoff run signoff/vre_top.toml --early $TOP_BASE/1_2_yosys.v
+step eco_synth        make eco-synth
+step eco_early        signoff run signoff/vre_top_eco.toml --early $ECO_BASE/1_2_yosys.v
 
 echo
 if ((failed > 0)); then
