@@ -583,4 +583,4 @@ tile-checks: tile-slvt tile-gated tile-scan-shift
 # Checks across the hierarchy, hand-off views and the full sign-off run
 # ============================================================================
 
-include make/flat.mk make/checks.mk make/handoff.mk make/units.mk
+include make/eco.mk make/flat.mk make/checks.mk make/handoff.mk make/units.mk

@@ -23,10 +23,12 @@ HANDOFF_TILE_GDS     ?= $(TILE_RESULTS)/6_final.gds
 HANDOFF_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 HANDOFF_TILE_SPEF    ?= $(TILE_RESULTS)/6_final.spef
 
-HANDOFF_TOP_ODB      ?= $(TOP_RESULTS)/6_final.odb
-HANDOFF_TOP_GDS      ?= $(TOP_RESULTS)/6_final.gds
-HANDOFF_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
-HANDOFF_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+# Release 1.1 is the ECO top with the tile of release 1.0. The views of
+# release 1.0 are written by handoff-1.0 into a folder of their own.
+HANDOFF_TOP_ODB      ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_TOP_GDS      ?= $(ECO_RESULTS)/6_final.gds
+HANDOFF_TOP_NETLIST  ?= $(ECO_RESULTS)/6_final.v
+HANDOFF_TOP_SPEF     ?= $(ECO_RESULTS)/6_final.spef
 
 # The final report writes the netlist and the SPEF beside the database.
 $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.odb ;
@@ -172,9 +174,14 @@ HANDOFF_DEV = HANDOFF_DIR=$(HANDOFF_DEV_DIR) HANDOFF_TOP_ODB=$(HANDOFF_DEV_ODB) 
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-views handoff-dev handoff-dev-views
+.PHONY: handoff handoff-1.0 handoff-views handoff-dev handoff-dev-views
 
 handoff: $(HANDOFF_MANIFEST)
+
+handoff-1.0:
+	$(MAKE) handoff HANDOFF_DIR=$(CURDIR)/build/handoff_1.0 HANDOFF_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	    HANDOFF_TOP_GDS=$(TOP_RESULTS)/6_final.gds HANDOFF_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+	    HANDOFF_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
 
 handoff-views: $(filter-out %.gds,$(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES))
 
@@ -188,38 +195,87 @@ handoff-dev-views: $(HANDOFF_DEV_SPEF)
 # Full sign-off run
 # ============================================================================
 
-# Each level is built from its checkout to GDS and judged whole. The tile's
-# run goes to the folder that the top's configuration reads as the macro's
+# Each level is built from its checkout to GDS, release 1.0's top first and
+# the ECO of release 1.1 on it, and every level is judged whole. The tile's
+# run goes to the folder that both tops' configurations read as the macro's
 # report. The tile views are written again after the tile run, so that the
 # top is built on the views of the final tile.
 TOP_SIGNOFF_OUT ?= build/signoff/vre_top
+ECO_SIGNOFF_OUT ?= build/signoff/vre_top_eco
 SIGNOFF_RESULTS  = build/signoff/results.txt
-SIGNOFF_JUDGED   = tile-signoff top-signoff tile-checks top-checks flat-timing clock-insertion four-state
+SIGNOFF_VERDICTS = build/signoff/verdicts
+SIGNOFF_JUDGED   = tile-signoff top-signoff eco-signoff tile-checks top-checks eco-checks \
+                   flat-timing clock-insertion eco-flat-timing eco-clock-insertion \
+                   four-state eco-four-state
 
-.PHONY: top-signoff signoff
+# The judging steps run three at a time with four threads each, so that
+# they keep the machine's 15 cores busy without crowding them.
+SIGNOFF_JOBS    ?= 3
+SIGNOFF_THREADS ?= 4
+
+.PHONY: top-signoff eco-signoff eco-checks eco-flat-timing eco-clock-insertion eco-four-state signoff
 
 # The command exits 0 on SIGNOFF OPEN as well, so the step reads the
 # verdict from its report: only PASS passes.
+define signoff_verdict
+	python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print("verdict", v); sys.exit(v != "PASS")' \
+	    $(1)/report.json
+endef
+
 top-signoff: $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/vre_top.toml -j $(NUM_CORES) --out $(TOP_SIGNOFF_OUT)
-	python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print("verdict", v); sys.exit(v != "PASS")' \
-	    $(TOP_SIGNOFF_OUT)/report.json
+	$(call signoff_verdict,$(TOP_SIGNOFF_OUT))
+
+eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v
+	signoff run signoff/vre_top_eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT)
+	$(call signoff_verdict,$(ECO_SIGNOFF_OUT))
+
+# The own checks of the top, on the ECO layout
+eco-checks: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) top-checks CHECK_TOP_ODB=$(ECO_RESULTS)/6_final.odb CHECK_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    CHECK_TOP_CHAINS=$(ECO_CHAINS) CHECK_SCAN_WORK=build/checks/scan_shift_vre_top_eco
+
+eco-flat-timing: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    FLAT_OUT=build/flat_eco
+
+eco-clock-insertion: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) clock-insertion FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    FLAT_OUT=build/flat_eco
+
+eco-four-state:
+	scripts/four_state.sh eco/late_pair_rtl.patch
+
+# Each judging step leaves its verdict in a file of its own and never stops
+# the others. The tops' runs read the tile's report for their levels check,
+# and each clock insertion reads the sessions of its level's flat timing,
+# which hold about 4 GB each, so those steps wait for the ones they need.
+judge-%:
+	@mkdir -p $(SIGNOFF_VERDICTS)
+	if $(MAKE) $* NUM_CORES=$(SIGNOFF_THREADS) TILE_SIGNOFF_OUT=build/signoff/vre_tile_full \
+	    TOP_SIGNOFF_OUT=build/signoff/vre_top_full ECO_SIGNOFF_OUT=build/signoff/vre_top_eco_full; \
+	then echo "$* PASS" > $(SIGNOFF_VERDICTS)/$*; else echo "$* FAIL" > $(SIGNOFF_VERDICTS)/$*; fi
+
+judge-top-signoff judge-eco-signoff: | judge-tile-signoff
+judge-clock-insertion: | judge-flat-timing
+judge-eco-flat-timing: | judge-flat-timing
+judge-eco-clock-insertion: | judge-eco-flat-timing
 
 # A build step that fails stops the run, since nothing after it can be
-# judged. The judging steps (both sign-off runs and the own checks) all
-# run, each with its verdict in the results file, and the run fails after
-# them if any failed. The hand-off views are written only when all passed.
+# judged. The judging steps all run, and the run fails after them if any
+# failed. The hand-off views of both releases are written only when all
+# passed.
 signoff:
 	$(MAKE) tile-final || { echo "make signoff: tile build failed"; exit 1; }
 	$(MAKE) top-views || { echo "make signoff: tile views failed"; exit 1; }
 	$(MAKE) top-gds || { echo "make signoff: top build failed"; exit 1; }
-	mkdir -p $(dir $(SIGNOFF_RESULTS))
-	rm -f $(SIGNOFF_RESULTS)
+	$(MAKE) eco-gds eco-synth || { echo "make signoff: ECO build failed"; exit 1; }
+	rm -rf $(SIGNOFF_VERDICTS)
+	$(MAKE) -j $(SIGNOFF_JOBS) $(addprefix judge-,$(SIGNOFF_JUDGED))
 	for step in $(SIGNOFF_JUDGED); do \
-	    if $(MAKE) $$step TILE_SIGNOFF_OUT=build/signoff/vre_tile_full TOP_SIGNOFF_OUT=build/signoff/vre_top_full; \
-	    then echo "$$step PASS" >> $(SIGNOFF_RESULTS); else echo "$$step FAIL" >> $(SIGNOFF_RESULTS); fi; \
-	done
+	    cat $(SIGNOFF_VERDICTS)/$$step 2>/dev/null || echo "$$step FAIL"; \
+	done > $(SIGNOFF_RESULTS)
 	cat $(SIGNOFF_RESULTS)
 	! grep -q FAIL $(SIGNOFF_RESULTS) || { echo "make signoff: a judging step failed"; exit 1; }
-	$(MAKE) handoff || { echo "make signoff: hand-off views failed"; exit 1; }
+	$(MAKE) handoff handoff-1.0 || { echo "make signoff: hand-off views failed"; exit 1; }
 	@echo "make signoff: every step passed"
