@@ -113,3 +113,40 @@ No.  Failing case                                      Severity  Fix            
      windows in a run, so most of the die was never              The reports do not name their windows, so the     top run 9
      judged.                                                     distinct windows cannot be counted.
 ===  ================================================  ========  ================================================  ==================================
+
+4. Review of release 1.1
+========================
+
+The late-pair status of release 1.1 (specification, section 10) was
+reviewed in the same way, against the requirements, the plan's change and
+the released design's specifications, before its patch and ECO script were
+written. The gap that it closes was found in a reading of the released
+design. The findings are listed below.
+
+===  ================================================  ========  ================================================  ==================================
+No.  Failing case                                      Severity  Fix                                               Covered by
+===  ================================================  ========  ================================================  ==================================
+19   A dispatch unit presents a pair at e + 1 after    medium    ``LATE_PAIR`` records each lane's pair taken      runs ``end_of_step``,
+     an end-of-step command at edge e. The pair is               while ``busy`` is high after an end-of-step       ``backpressure``, ``core_reset``,
+     not assured to be counted in any step, and                  command (interface specification, section         ``apb_reset``, ``workload``; the
+     release 1.0 leaves no trace of it on the link               4.2), and ``INFO`` reads revision 1.              unit bench of the status registers
+     or the control port.
+20   The new flops end paths from ``lane_valid``, so   high      The 16 flops get a leaf buffer of their own on    the ECO's sign-off check
+     they are port registers. On the nearest                     the status registers' branch of the register      ``clocks`` (port registers at SS,
+     existing leaf they would be up to 51.5 ps early             tree.                                             TT and FF); insertion and skew on
+     or 71.2 ps late at SS against the mean of                                                                     the ECO layout
+     438.8 ps, past the window of 44.45 ps.
+21   A released net that gains a load goes negative    medium    Each new branch is buffered where it leaves a     the ECO's ``frozen`` check and its
+     (a ``lane_valid`` edge buffer, ``busy`` at its              released net. Repair inserts cells on the new     goals (no cell removed or moved);
+     445 ps budget, the frozen-state register that               nets alone, with every start cell and released    the slack of the loaded released
+     also feeds the broadcast clock-gate enable),                net held and every start cell locked.             paths before and after, in the
+     and the flow's repair resizes its driver and                                                                  ECO's run record
+     legalizes it elsewhere, which counts as moved.
+22   With an end of step at edge e and no stall, a     low       The field says that bit k is set when lane k's    run ``end_of_step`` (pairs at e,
+     pair at e + 1 sets its bit but is added at                  pair is taken while ``busy`` is high after an     e + 1, during the drain, after the
+     e + 5, before the drain, and with ``res_ready``             end-of-step command.                              drain with ``res_ready`` low, on
+     held low a pair at e + 31 sets its bit after                                                                  the edge after ``busy`` falls)
+     the drain. A field text of "taken during a
+     drain" left both cases open.
+===  ================================================  ========  ================================================  ==================================
+

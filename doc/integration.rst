@@ -283,7 +283,10 @@ in the interface specification, section 3 (Lane and broadcast protocol).
   end-of-step command. From the edge after the command, no pair and no
   command is presented until ``busy`` has been sampled high and then low.
   An end-of-step command presented while ``busy`` is high is ignored, and a
-  pair taken then is not assured to be counted.
+  pair taken then is not assured to be counted. From release 1.1 such a
+  pair sets its lane's bit in ``LATE_PAIR`` (interface specification,
+  section 4.2), so a dispatch unit that breaks this rule can be found by
+  reading it after each step.
 - ``busy`` falls at the edge that transfers the step's last total, so
   holding ``res_ready`` low delays the next step. The result buffer holds a
   whole step, so the drain itself never waits.
@@ -397,7 +400,42 @@ Its M9 shapes are the bump landings and the straps between them of the
 block specification, section 7.6, so a bump of the package lands on the
 landing of its net at each site.
 
-8. What was not checked
+8. Release 1.1
+==============
+
+Release 1.1 is the top of release 1.0 with the late-pair status added as
+an ECO (block specification, section 10), and the tile of release 1.0.
+Its outline, pins, pin order and the places of all release 1.0 cells are
+those of release 1.0 (ECO run 1, sign-off check ``frozen``), so the LEF of
+release 1.0 places it, and the port budgets, scan ports and power feed of
+the sections above are unchanged. The register map adds ``LATE_PAIR`` at
+0x010, and ``INFO`` reads revision 1 (interface specification, section
+4.1). The figures of release 1.1 that differ from those above are listed
+below, all from ECO run 1.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.0         Release 1.1
+=====================================  ==================  ==================
+Setup WNS, func, SS (sign-off)         +38.6 ps            +5.9 ps
+Hold WNS, func, FF (sign-off)          +19.4 ps            +19.4 ps
+Flat timing, func SS, setup            +25.2 ps            +23.9 ps
+Flat timing, func FF, hold             +9.7 ps             +9.7 ps
+Insertion, every flop, SS              364.0 to 510.0 ps   366.5 to 510.1 ps
+Insertion, every flop, FF              229.2 to 314.6 ps   231.2 to 315.0 ps
+Skew across the tile flops, SS, FF     51.1, 35.9 ps       49.2, 34.3 ps
+Power at TT                            97.12 mW            97.14 mW
+Chain 68                               450 flops           466 flops
+=====================================  ==================  ==================
+
+Chain 68 keeps its ``scan_out`` polarity, because it gains an even number
+of inverting scan flops. ``make handoff`` writes the views of release 1.1
+(the ECO top with the tile of release 1.0) into ``build/handoff``, and
+``make handoff-1.0`` writes those of release 1.0 into
+``build/handoff_1.0``, by the methods of section 7. The views of release
+1.1 are not yet of record: its release run, one ``make signoff`` from a
+clean checkout, has not been made.
+
+9. What was not checked
 =======================
 
 The following were not run or not checked, and are stated so:

@@ -292,6 +292,10 @@ interface specification, section 4.3.
 - Each tile has a 32-bit dropped-pair counter in the spine, counted from
   its drop pulse and saturating at 2^32 - 1. A write clears it. A drop on
   the same edge as the clear leaves a count of 1.
+- From release 1.1, the late-pair status holds one bit a lane, set when the
+  lane's pair is taken while ``busy`` is high after an end-of-step command
+  (section 10). It stays set until the host clears it by writing 1, and a
+  set on the same edge as a clear leaves the bit set.
 
 4. Resets
 =========
@@ -696,3 +700,73 @@ Commit                   Change and its reason
                          the address compare from
                          ``u_apb_core_port.access_address``.
 =======================  =====================================================
+
+10. Release 1.1: late-pair status
+=================================
+
+10.1 Function
+-------------
+
+A pair taken while ``busy`` is high after an end-of-step command is not
+assured to be counted in any step (section 3.8). Release 1.0 left no trace
+of such a pair, so a dispatch unit that broke the end-of-step rule
+corrupted a step's virial without any sign on the link or the control
+port. Release 1.1 records each such pair in ``LATE_PAIR``, one bit a lane,
+and reads revision 1 in ``INFO``. The register and its rules are given in
+the interface specification, sections 4.1 and 4.2.
+
+Bit k is set at edge t when ``lane_valid[k]`` is high at t, the lanes are
+not frozen at t and ``busy`` is high at t because of an end-of-step
+command. The frozen state is the top's stall register that mirrors the
+tiles' own (section 3.2). ``busy`` is also high through a core reset and on
+the edge after it, while the top's copy of the tiles' reset is high, so
+that edge is left out. The register is in the core domain, cleared by a
+core reset, and read and cleared through the existing handshake. Its
+address decodes from the held access address without a flop of its own.
+
+10.2 Implementation as an ECO
+-----------------------------
+
+The layouts of release 1.0 stay as they are. The tile, its pins and its
+views are not touched, and the change is made in the top as an ECO on the
+routed database of release 1.0, as ``make`` rebuilds it. The RTL and
+testbench changes are patches that ``make eco-source`` applies to a copy
+of the frozen sources, and the patched RTL is synthesized as the top was,
+so that equivalence compares the ECO layout with the change as written.
+
+The ECO script adds the cells, places them with every start cell locked,
+and routes the nets that they touch. Each new branch is buffered where it
+leaves a released net, so each released net gains one input pin:
+
+- a tap on each lane's ``lane_valid`` net, beside the port buffer that
+  drives the tile's pin, with the wire over the tiles to the spine;
+- taps on the flops of ``busy``, the frozen state, the tiles' reset copy,
+  the access address, the write flag and the write data, on the access
+  strobe, on a branch of the core reset tree and on a scan enable branch.
+
+The 16 status flops, their set, clear and read logic and the decode sit in
+the spine near the middle of the die. Each response flop's data input
+takes its released term ORed with the new read term, and the response
+error flag is masked for the new address. The flops are port registers,
+since their paths start at ``lane_valid``, so they get a clock leaf buffer
+of their own on the status registers' branch of the register tree, and
+not the nearest existing leaf, whose arrivals span 387 to 510 ps at SS.
+They are stitched between two neighbouring flops of one of the top's
+core-domain chains.
+
+Timing is repaired on extracted wires by inserting cells on the new nets
+alone. Every start cell and released net is held, so no start cell is
+sized, swapped, cloned, moved or removed. The ECO has its own sign-off
+configuration with the locked limits of the top, a ``[frozen]`` table that
+keeps the pins, their order, the outline and the placement of release 1.0,
+and goals of its own: no cell removed or moved and at most 1,000 cells
+added. ECO run 1 added 194 cells, removed, moved and resized none, and
+passed that configuration's whole run with +5.9 ps of setup at SS on the
+lane 14 tap and +19.4 ps of hold at FF.
+
+The new paths are the longest of the top's own logic. Each lane tap runs
+up to 250 um from its port buffer to the spine, and the taps of the even
+lanes start behind the released hold cell at their pin, so the ECO
+repairs the new nets on their global routes before the only full detailed
+route and once more on extracted wires.
+

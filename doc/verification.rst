@@ -517,9 +517,10 @@ the release 1.1 unit testbench with 178 mismatches in two cases.
 8.4 Results
 -----------
 
-The figures below come from the sign-off run ``eco_tb_function`` of the
-release 1.1 configuration, with the checks lock, design, bench, coverage
-and mutants, on the patched copy of the RTL and the testbench.
+The figures below come from the whole sign-off run of the release 1.1
+configuration on ECO run 1 (run record "Release 1.1 ECO on the released
+top", section 4), on the patched copy of the RTL and the testbench. A run
+of only the function checks before the layout gave the same figures.
 
 All 12 runs pass and together simulate in about 2.5 s. The measured
 figures of section 5 are unchanged, and the coverage and mutant checks gave
@@ -536,5 +537,5 @@ mutants, control logic       20 of 20 caught
 
 The draw of that run placed no mutant in the ``LATE_PAIR`` logic itself, so
 the faults of section 8.2 were run by hand to show that the new cases reach
-it. The gate-level runs and the logic, layout and timing checks of release
-1.1 were not run with this testbench.
+it. They are not among the project's checks. The same whole run passed the
+12 runs at gate level on the synthesized and the final netlist (24 of 24).

@@ -152,3 +152,18 @@ $(ECO_REPORTS)/eco_slack_%.rpt: $(ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fina
 
 eco-slack: $(addprefix $(ECO_REPORTS)/eco_slack_, $(addsuffix .rpt, base_slow base_fast eco_slow eco_fast))
 	cat $^
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# A 16-colour palette keeps the committed picture near 150 kB.
+runs/vre_top_eco_route.png: $(ECO_RESULTS)/6_final.odb $(TOP_STAMPS)/picture.sha256
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/picture.tcl RUN_LOG_NAME_STEM=picture_route \
+	    PICTURE_ODB=$< PICTURE_WIDTH=800 PICTURE_FILE=$(TOP_WORK)/eco_route_picture.png \
+	    PICTURE_HIDDEN='M1 V1 M8 V8 M9'
+	convert $(TOP_WORK)/eco_route_picture.png -colors 16 $@
+
+.PHONY: eco-picture
+
+eco-picture: runs/vre_top_eco_route.png

@@ -35,6 +35,7 @@ vre_top_route 7        GDS             +36.3     0         +19.4      0         
 vre_top_route 8        GDS, sign-off   +36.3     0         +19.4      0         0              3,289.7
 vre_top_route 9        GDS, sign-off   +38.6     0         +19.4      0         0              3,289.7
 vre_top_route 10       GDS, release    +38.6     0         +19.4      0         0              3,289.7
+vre_top_eco 1          ECO, sign-off   +5.9      0         +19.4      0         0              3,312.6
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -63,3 +64,9 @@ whole sign-off runs and the own checks. Run 10 is the release run of release 1.0
 levels from RTL, passed both whole sign-off runs, the own checks and the
 hand-off check, gave every figure of tile run 5 and top run 9 again, and
 passed the release bars at both levels.
+
+ECO run 1 of the top (``vre_top_eco.rst``) is the late-pair status of
+release 1.1, added by the ECO stages to run 10's routed top. Its figures
+are those of its whole sign-off run under ``signoff/vre_top_eco.toml``,
+which passed, and its cell area is the top's own cells with the 194 cells
+of the ECO.

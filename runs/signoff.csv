@@ -36,3 +36,23 @@ vre_top,synth_cells,15894
 vre_top,throughput_gpairs_per_s,17.9978
 vre_top,timed_endpoints,20002
 vre_top,wire_length_um,413312
+vre_top_eco,bench_cycles,1170
+vre_top_eco,bench_lanes,16
+vre_top_eco,bench_pairs_per_cycle,16
+vre_top_eco,bench_stall_release_cycles,2
+vre_top_eco,bench_stall_to_freeze_cycles,2
+vre_top_eco,cell_area_um2,3312.58
+vre_top_eco,core_area_um2,91238.6
+vre_top_eco,die_area_um2,91407.9
+vre_top_eco,excepted_endpoints,1730
+vre_top_eco,exceptions,11
+vre_top_eco,hold_slack_ns,0.019393
+vre_top_eco,lane_rate,1
+vre_top_eco,max_delays_ns,10.889
+vre_top_eco,period_ns,0.889
+vre_top_eco,power_mw,97.1381
+vre_top_eco,setup_slack_ns,0.005935
+vre_top_eco,synth_cells,15190
+vre_top_eco,throughput_gpairs_per_s,17.9978
+vre_top_eco,timed_endpoints,20066
+vre_top_eco,wire_length_um,420139

@@ -31,7 +31,7 @@ proc worst {side args} {
 # ----------------------------------------------------------------------------
 
 set groups [list \
-  lane_valid_inputs  [list -from [get_ports lane_valid*]] \
+  lane_valid_tiles   [list -from [get_ports lane_valid*] -to [get_pins -of_objects [get_cells g_lane*] -filter "name == lane_valid"]] \
   busy_output        [list -to [get_ports busy]] \
   frozen_register    [list -through [get_pins {u_port_registers.frozen$_DFF_P_/QN}]] \
   broadcast_gate     [list -to [get_pins u_port_registers.u_position_gate.icg/ENA]] \

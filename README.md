@@ -91,6 +91,50 @@ Open at release, and stated so:
 - The kit has no LVS deck, so LVS traced metal to cell pins and extracted
   no device. The IR drop is static. No capture mode was timed.
 
+## Release 1.1
+
+Release 1.1 adds the status register `LATE_PAIR` (0x010), which records
+each lane's pair taken while `busy` is high after an end-of-step command,
+and revision 1 in `INFO` (interface specification, sections 4.1 and 4.2;
+block specification, section 10). It is an ECO on the routed top of
+release 1.0: the RTL and testbench changes are patches in `eco/` that
+`make eco-source` applies to a copy of the frozen sources, and
+`flow/vre_top/eco_late_pair.tcl` adds the cells to release 1.0's database
+as `make` rebuilds it, with every start cell locked. The tile, its pins and
+its views are those of release 1.0.
+
+The figures below are those of ECO run 1 (`runs/vre_top_eco.rst`), built
+from the release run's database of release 1.0 with the ECO scripts of commit `abfb954`. The tile's and the
+base top's whole runs were repeated on run 10's databases (tile PASS, top
+PASS, `runs/vre_top_eco.rst`, section 8).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Whole sign-off of the ECO top (`vre_top_eco`), locked limits of the top | SIGNOFF PASS | SIGNOFF PASS, 30 passed | ECO run 1 |
+| Frozen pins, pin order, outline and placement of release 1.0 | no change | 0 changes each | ECO run 1 |
+| Cells added, removed, moved | at most 1,000, 0, 0 | 194, 0, 0 (none resized); 502 nets rerouted | ECO run 1 |
+| Equivalence with the synthesis of the patched RTL | proved | 3,240 of 3,240 registers, 108 of 108 outputs | ECO run 1 |
+| Function, late-pair cases and bit-exact totals | every run passes | 16 of 16 bench items (12 runs), gate-level 24 of 24 | ECO run 1 |
+| Line and branch coverage; mutants, all and control | 90%; 85%, 70% | 100% and 100%; 100% and 100% | ECO run 1 |
+| Top setup WNS at SS; hold WNS at FF | 0 ps | +5.9 ps (`lane_valid[14]` to `LATE_PAIR` bit 14); +19.4 ps | ECO run 1 |
+| Flat timing, func SS and FF, setup and hold | 0 ps | +23.9 / +29.3 ps, +174.7 / +9.7 ps | ECO run 1 |
+| Port registers' clock arrival from their mean | 44.45 ps | 19.3 ps at worst, 183 port registers, SS, TT and FF | ECO run 1 |
+| Insertion, every flop; skew across tiles | 595 ps; 100 ps | 366.5 to 510.1 ps (SS), 231.2 to 315.0 ps (FF); 49.2 and 34.3 ps | ECO run 1, flat |
+| Static IR drop, top share | 1.5% | 0.88% VDD, 0.95% VSS | ECO run 1 |
+| SLVT share | 35% | 5.92% (top's cells), 19.20% (whole block) | ECO run 1 |
+| Spine utilization (own window) | 56 to 70% | 68.1% | ECO run 1 |
+| Scan chains | at most 800 flops | chain 68 466 flops; all 72 shift | ECO run 1 |
+| DRC, routing, LVS | clean | clean in the default draw (192,669 stock markers not judged), 0 opens, LVS pass | ECO run 1 |
+
+Still open for release 1.1:
+
+- The release run of release 1.1 (one `make signoff` on a fresh clone of
+  the release commit, then `--release` on the tile and the ECO top) was not
+  made. ECO run 1 rebuilt only the ECO stages, on release 1.0's database.
+  Until that run, release 1.1 is not released, and the views of record are
+  those of release 1.0.
+- Everything listed open for release 1.0 above stays open.
+
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command;
@@ -109,8 +153,10 @@ self-test, `signoff --only lock,design,bench,coverage,mutants` on the top and
 `lock,design,bench` on the tile, the tile flow through global placement,
 the floorplan and scan check (and its failure on a bad settings file),
 the SLVT and hand-off view checks on their bad inputs, the unit testbench
-of the status registers (and its failure on a wrapping counter), and
-`signoff --early` on the placed tile and on the top's synthesized netlist. It prints
+of the status registers (and its failure on a wrapping counter), the
+patched copy of release 1.1 with `signoff --only lock,design,bench` and its
+unit testbench, and `signoff --early` on the placed tile and on the
+synthesized netlists of the top and of the ECO's patched RTL. It prints
 `N passed, N failed` and takes about 20 minutes.
 
 ## Build
@@ -125,8 +171,13 @@ of the status registers (and its failure on a wrapping counter), and
 | `make top-signoff` | the top's whole sign-off run |
 | `make flat-timing`, `make clock-insertion` | flat timing of both levels' final netlists and SPEF, and insertion and skew |
 | `make tile-checks`, `make top-checks` | SLVT share, gated flops, spine utilization and scan shift on the final netlists |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of both levels, with a manifest |
-| `make signoff` | all of the above from a clean checkout; fails unless every judging step passes |
+| `make eco-source`, `make eco-synth` | the patched copy of release 1.1 in `build/eco/source`, and its synthesis |
+| `make eco-gds` | the ECO of release 1.1 on release 1.0's routed top, to GDS (flow variant `eco`) |
+| `make eco-signoff`, `make eco-checks`, `make eco-flat-timing`, `make eco-clock-insertion`, `make eco-four-state` | the ECO top's whole sign-off run and own checks |
+| `make eco-slack` | slack of the released paths that the ECO loads, before and after |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of release 1.1 (ECO top, tile of release 1.0), with a manifest |
+| `make handoff-1.0` | the same views of release 1.0, in `build/handoff_1.0` |
+| `make signoff` | all of the above from a clean checkout, both releases; fails unless every judging step passes |
 | `make four-state` | the Icarus check that no control output is unknown after reset |
 | `make unit-bench` | the unit testbench of the status registers |
 | `make top-bumps` | the micro-bump feed points of the top's sign-off, from its floorplan database |
