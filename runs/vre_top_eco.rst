@@ -220,3 +220,27 @@ Four-state after reset                 pass on the patched RTL
   logic. Four hand-made faults in it were caught by the bench
   (verification plan, section 8.2), but these are not in the project's
   checks.
+
+8. Tile, base top and views after the change
+============================================
+
+The lock now holds the RTL of release 1.0 too. ``signoff lock`` passed
+(22 locked files unchanged), and the whole runs of the tile and of the
+base top were repeated on run 10's databases, each with its own ``--out``,
+beside the ECO's own checks::
+
+    SIGNOFF PASS vre_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both record checks passed against ``runs/signoff.csv`` (19 and 22 figures).
+``make handoff`` wrote the views of release 1.1 from ECO run 1 with the
+tile of release 1.0, and ``make handoff-1.0`` those of release 1.0, and
+each check passed with 18 files::
+
+    manifest: 18 files in .../build/handoff/manifest.sha256
+    HANDOFF PASS
+    manifest: 18 files in .../build/handoff_1.0/manifest.sha256
+    HANDOFF PASS
+
+The CI dry run on a clean clone of commit ``dd8b007`` passed 22 steps of
+22 in 17 minutes, the five steps of release 1.1 among them.

@@ -104,9 +104,11 @@ as `make` rebuilds it, with every start cell locked. The tile, its pins and
 its views are those of release 1.0.
 
 The figures below are those of ECO run 1 (`runs/vre_top_eco.rst`), built
-from the release run's database of release 1.0 with the ECO scripts of commit `abfb954`. The tile's and the
-base top's whole runs were repeated on run 10's databases (tile PASS, top
-PASS, `runs/vre_top_eco.rst`, section 8).
+from the release run's database of release 1.0 with the ECO scripts of
+commit `abfb954`. The whole runs of the tile and of the base top were
+repeated on run 10's databases and passed again (28 and 30 passed), and
+the hand-off views of both releases passed their check with 18 files each
+(`runs/vre_top_eco.rst`, section 8).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
