@@ -279,3 +279,16 @@ signoff:
 	! grep -q FAIL $(SIGNOFF_RESULTS) || { echo "make signoff: a judging step failed"; exit 1; }
 	$(MAKE) handoff handoff-1.0 || { echo "make signoff: hand-off views failed"; exit 1; }
 	@echo "make signoff: every step passed"
+
+# The three worst setup paths at SS and hold paths at FF in functional mode,
+# from each level's whole run, for the run records.
+WORST_PATH_RUNS ?= vre_tile_full vre_top_full vre_top_eco_full
+
+.PHONY: worst-paths
+worst-paths:
+	@for run in $(WORST_PATH_RUNS); do \
+	    python3 scripts/worst_paths.py build/signoff/$$run/timing/func/SS/setup.rpt \
+	        --title "$$run: setup, func, SS" || exit 1; echo; \
+	    python3 scripts/worst_paths.py build/signoff/$$run/timing/func/FF/hold.rpt \
+	        --title "$$run: hold, func, FF" || exit 1; echo; \
+	done

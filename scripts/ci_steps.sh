@@ -82,6 +82,14 @@ step views_fast_slow  must_fail python3 scripts/check_handoff.py --slow tests/ca
                           --fast tests/cases/handoff_fast_as_slow.lib
 step unit_bench_bad   must_fail_with "STATUS UNIT FAIL" scripts/unit_bench.sh --patch tests/cases/status_counter_wraps.patch
 
+# The path table of the run records: the worst path of the written report
+# comes first, and a report cut inside a path prints no table.
+worst_paths_order() {
+    python3 scripts/worst_paths.py tests/cases/worst_paths_three.rpt --count 3 | sed -n 4p | grep -q '^+234.0 *reg_c *reg_d'
+}
+step worst_paths      worst_paths_order
+step worst_paths_cut  must_fail_with "ends inside a path" python3 scripts/worst_paths.py tests/cases/worst_paths_cut.rpt
+
 # ----------------------------------------------------------------------------
 # Tile through global placement
 # ----------------------------------------------------------------------------
