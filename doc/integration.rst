@@ -12,11 +12,13 @@ returns 24 totals a step on its result link. These notes are read with the
 interface specification, which gives the ports, the register map and the
 access rules, and they do not repeat it.
 
-The layouts of record are those of release 1.0, built by the release run
-(top run 10 in the run records) from RTL to GDS at both levels. Its tile
-gave every figure of tile run 5 again and its top every figure of top run
-9, so the figures below name run 10. A figure of the tile's own sign-off is
-that of the tile's whole run in run 10.
+The figures of sections 1 to 7 are those of release 1.0, built by its
+release run (top run 10 in the run records) from RTL to GDS at both
+levels. Its tile gave every figure of tile run 5 again and its top every
+figure of top run 9, so the figures below name run 10. A figure of the
+tile's own sign-off is that of the tile's whole run in run 10. Release 1.1
+(section 8) is the top of release 1.0 with one ECO and the same tile, and
+section 8 gives the figures in which it differs.
 
 1. Outline and pins
 ===================
@@ -405,13 +407,40 @@ landing of its net at each site.
 
 Release 1.1 is the top of release 1.0 with the late-pair status added as
 an ECO (block specification, section 10), and the tile of release 1.0.
-Its outline, pins, pin order and the places of all release 1.0 cells are
-those of release 1.0 (ECO run 1, sign-off check ``frozen``), so the LEF of
-release 1.0 places it, and the port budgets, scan ports and power feed of
-the sections above are unchanged. The register map adds ``LATE_PAIR`` at
-0x010, and ``INFO`` reads revision 1 (interface specification, section
-4.1). The figures of release 1.1 that differ from those above are listed
-below, all from ECO run 1.
+Its layouts of record are those of the release run of release 1.1 (ECO
+run 2 in the run records): one ``make signoff`` on a fresh clone of commit
+``486e4ed``, which rebuilt release 1.0 at both levels, file for file equal
+to run 10, and the ECO on it, equal to ECO run 1. Its outline, pins, pin
+order and the places of all release 1.0 cells are those of release 1.0
+(sign-off check ``frozen``), so the LEF of release 1.0 places it, and the
+port budgets, scan ports and power feed of the sections above are
+unchanged.
+
+8.1 Late-pair status
+--------------------
+
+The register map adds ``LATE_PAIR`` at 0x010 (RW1C, one bit a lane), and
+``INFO`` reads revision 1 in bits 23:16 (interface specification, sections
+4.1 and 4.2). A host tells the releases apart by that field: release 1.0
+reads 0 and answers an access to 0x010 with ``apb_pslverr`` high.
+
+Bit k is set when lane k's pair is taken while ``busy`` is high after an
+end-of-step command, that is when the dispatch unit broke the rule of
+section 5.2. Such a pair is not assured to be counted in any step
+(interface specification, section 3), so the totals of the step that was
+ending and of the next step are not assured either. The host reads
+``LATE_PAIR`` once ``busy`` has fallen after each step. A non-zero value
+marks both steps as suspect, and the host writes the value back to clear
+the bits that it read. A bit set on the same edge as
+its clear stays set. A core reset clears the register and an APB reset
+alone leaves it, like the other status registers.
+
+8.2 Figures
+-----------
+
+The figures of release 1.1 that differ from those above are listed below,
+from the release run's whole sign-off run of the ECO top and its own
+checks (ECO run 2).
 
 =====================================  ==================  ==================
 Figure                                 Release 1.0         Release 1.1
@@ -427,13 +456,33 @@ Power at TT                            97.12 mW            97.14 mW
 Chain 68                               450 flops           466 flops
 =====================================  ==================  ==================
 
+The least setup slack of release 1.1 is on the new flops' inputs from
+``lane_valid``: +5.9 ps at SS from ``lane_valid[14]``, with the port's
+budget of 400 ps (section 4) taken in full. A driver of ``lane_valid``
+that uses more of the cycle than that budget breaks these paths first.
 Chain 68 keeps its ``scan_out`` polarity, because it gains an even number
-of inverting scan flops. ``make handoff`` writes the views of release 1.1
-(the ECO top with the tile of release 1.0) into ``build/handoff``, and
-``make handoff-1.0`` writes those of release 1.0 into
-``build/handoff_1.0``, by the methods of section 7. The views of release
-1.1 are not yet of record: its release run, one ``make signoff`` from a
-clean checkout, has not been made.
+of inverting scan flops. The other chains of section 6 are unchanged.
+
+8.3 Views
+---------
+
+``make handoff`` writes the views of release 1.1 into ``build/handoff``:
+the top's views from the ECO's final database (flow variant ``eco``) and
+the tile's views of release 1.0, by the methods of section 7, with the
+same file names and Liberty library names as release 1.0. ``make
+handoff-1.0`` writes those of release 1.0 into ``build/handoff_1.0``. Both
+passed their check with 18 files in the release run.
+
+Between the releases, the top's LEF is the same file, and its Liberty
+views have the same pins with the same kinds of arc and related pins at
+every corner, with other values (the ECO's loads and clock leaf). The mode
+SDCs of release 1.1 take ``u_result_buffer.g_entry[20].stored[48]`` as the
+reference register of the port delays in place of release 1.0's
+``u_result_buffer.g_entry[0].stored[59]``, since the 16 new port registers
+move the mean arrival. The two releases share their file and library names,
+so a cluster takes the views of one release as a whole, and the manifest of
+each names its files by checksum. These comparisons were read from the
+views of ECO run 1 and release 1.0, which are equal to the release run's.
 
 9. What was not checked
 =======================

@@ -762,7 +762,9 @@ keeps the pins, their order, the outline and the placement of release 1.0,
 and goals of its own: no cell removed or moved and at most 1,000 cells
 added. ECO run 1 added 194 cells, removed, moved and resized none, and
 passed that configuration's whole run with +5.9 ps of setup at SS on the
-lane 14 tap and +19.4 ps of hold at FF.
+lane 14 tap and +19.4 ps of hold at FF. The release run of release 1.1
+(ECO run 2) rebuilt the same layout from a clean checkout and passed the
+same run and the release bars.
 
 The new paths are the longest of the top's own logic. Each lane tap runs
 up to 250 um from its port buffer to the spine, and the taps of the even

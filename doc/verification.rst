@@ -520,7 +520,9 @@ the release 1.1 unit testbench with 178 mismatches in two cases.
 The figures below come from the whole sign-off run of the release 1.1
 configuration on ECO run 1 (run record "Release 1.1 ECO on the released
 top", section 4), on the patched copy of the RTL and the testbench. A run
-of only the function checks before the layout gave the same figures.
+of only the function checks before the layout gave the same figures, and
+so did the release run of release 1.1 (ECO run 2, same record, section 9),
+in its whole run and under the release bars.
 
 All 12 runs pass and together simulate in about 2.5 s. The measured
 figures of section 5 are unchanged, and the coverage and mutant checks gave

@@ -36,6 +36,7 @@ vre_top_route 8        GDS, sign-off   +36.3     0         +19.4      0         
 vre_top_route 9        GDS, sign-off   +38.6     0         +19.4      0         0              3,289.7
 vre_top_route 10       GDS, release    +38.6     0         +19.4      0         0              3,289.7
 vre_top_eco 1          ECO, sign-off   +5.9      0         +19.4      0         0              3,312.6
+vre_top_eco 2          ECO, release    +5.9      0         +19.4      0         0              3,312.6
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -70,3 +71,10 @@ release 1.1, added by the ECO stages to run 10's routed top. Its figures
 are those of its whole sign-off run under ``signoff/vre_top_eco.toml``,
 which passed, and its cell area is the top's own cells with the 194 cells
 of the ECO.
+
+ECO run 2 is the release run of release 1.1, one ``make signoff`` from a
+clean clone of commit ``486e4ed``: it rebuilt release 1.0 at both levels
+with the files of tile run 5 and top run 10, and the ECO with those of ECO
+run 1, passed every whole sign-off run and own check of both releases and
+the hand-off checks of both, and passed the release bars on the tile and
+on the ECO top (``vre_top_eco.rst``, section 9).

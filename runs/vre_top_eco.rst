@@ -209,10 +209,9 @@ Four-state after reset                 pass on the patched RTL
 7. Not done and open
 ====================
 
-- The release run of release 1.1 was not made. ECO run 1 rebuilt only the
-  ECO's stages on the release run's database of release 1.0, and the tile
-  and the base top were judged again on their run 10 databases
-  (section 8).
+- ECO run 1 rebuilt only the ECO's stages on the release run's database
+  of release 1.0. The release run of release 1.1 (section 9) then rebuilt
+  every stage of both releases from a clean checkout.
 - The setup margin of the lane taps is 5.9 ps at SS in sign-off, the
   least of the block. It rests on the port hold cells of the even lanes,
   which are released cells and stay.
@@ -244,3 +243,219 @@ each check passed with 18 files::
 
 The CI dry run on a clean clone of commit ``dd8b007`` passed 22 steps of
 22 in 17 minutes, the five steps of release 1.1 among them.
+
+9. ECO run 2: release run of release 1.1
+========================================
+
+ECO run 2 is the release run of release 1.1: one ``make signoff`` on a
+fresh clone of commit ``486e4ed`` with an empty ``build/`` linked under
+``/var/cache``, 8 threads for every build step (``NUM_CORES``) and three
+judging steps of 4 threads side by side, from 09:50 to 13:33 (3 h 43 min).
+Its log ends::
+
+    tile-signoff PASS
+    top-signoff PASS
+    eco-signoff PASS
+    tile-checks PASS
+    top-checks PASS
+    eco-checks PASS
+    flat-timing PASS
+    clock-insertion PASS
+    eco-flat-timing PASS
+    eco-clock-insertion PASS
+    four-state PASS
+    eco-four-state PASS
+    vre_tile: 126 clock-to-output arcs at the lightest load, SS 256.6 to 380.6 ps, FF 143.9 to 206.6 ps, median SS/FF 1.79
+    vre_top: 360 clock-to-output arcs at the lightest load, SS 247.8 to 870.2 ps, FF 145.3 to 497.3 ps, median SS/FF 1.68
+    manifest: 18 files in .../build/handoff/manifest.sha256
+    HANDOFF PASS
+    vre_tile: 126 clock-to-output arcs at the lightest load, SS 256.6 to 380.6 ps, FF 143.9 to 206.6 ps, median SS/FF 1.79
+    vre_top: 360 clock-to-output arcs at the lightest load, SS 247.4 to 866.0 ps, FF 144.6 to 496.8 ps, median SS/FF 1.68
+    manifest: 18 files in .../build/handoff_1.0/manifest.sha256
+    HANDOFF PASS
+    make signoff: every step passed
+
+The first hand-off lines are those of release 1.1, the second those of
+release 1.0.
+
+9.1 Step times
+--------------
+
+The times are read from the log and from the times of the files that each
+step wrote.
+
+=====================================  ==========  ==========================================
+Step                                   Minutes     Result
+=====================================  ==========  ==========================================
+Tile, RTL to GDS                       21          0 router markers
+Tile views, SS, TT and FF              1           one corner a session
+Top of release 1.0, RTL to GDS         72          0 router markers
+ECO edit (``5_7_eco_edit``)            1           181 cells added, 13 more by repair on
+                                                   global routes
+ECO first route (``5_8_eco_route``)    18          0 markers
+ECO extraction and repair              2           setup -2.3 ps before repair; 9 cells
+                                                   added or changed, 18 nets rerouted
+ECO second route                       13          3 violations after the first pass, 0 after
+                                                   the last
+ECO final stages and GDS               4
+Synthesis of the patched RTL           1           for the equivalence check
+Judging, three steps at a time         88          12 of 12 pass; the tops' whole runs
+                                                   waited for the tile's (29 minutes) and
+                                                   then took 51 (base) and 59 (ECO) minutes
+Hand-off views of both releases        4           HANDOFF PASS, 18 files each
+=====================================  ==========  ==========================================
+
+9.2 Same layouts as before
+--------------------------
+
+The release run rebuilt release 1.0 and the ECO file for file: the final
+netlists and DEF of the tile and of the base top are equal to run 10's,
+and those of the ECO top to ECO run 1's, and their SPEF differ only in the
+date line. The hand-off views of both releases are equal to those written
+from ECO run 1 and run 10, except the date stamps of the GDS records and
+the order of the two clocks' arcs on the reset pins in the top's Liberty
+views. Every figure of the whole runs and own checks came out as in ECO
+run 1 (section 4 and 6) and run 10:
+
+- ``vre_top_eco``: ``SIGNOFF PASS vre_top_eco: 31 passed; not applicable:
+  antenna, rebuilt, faults``. The record check, not applicable in ECO run 1
+  where it wrote the figures, passed against ``runs/signoff.csv``. Setup
+  +5.9 ps at SS, hold +19.4 ps at FF, 194 cells added, none removed or
+  moved.
+- ``vre_tile``: ``SIGNOFF PASS vre_tile: 28 passed``; ``vre_top``:
+  ``SIGNOFF PASS vre_top: 30 passed``.
+- Own checks on the ECO layout: flat timing func SS +23.9/+29.3 ps, func FF
+  +174.7/+9.7 ps, shift SS +350.3/+31.1 ps, shift FF +563.5/+9.7 ps;
+  insertion 366.5 to 510.1 ps at SS and 231.2 to 315.0 ps at FF; skew 49.2
+  and 34.3 ps; SLVT 5.92% (top) and 19.20% (whole block); spine 68.1%; all
+  72 chains shift, chain 68 with 466 flops; four-state passes on the
+  patched RTL.
+- Own checks of release 1.0 as in run 10: flat timing func SS +25.2/+28.5
+  ps and func FF +186.3/+9.7 ps, insertion 364.0 to 510.0 ps at SS, skew
+  51.1 and 35.9 ps, SLVT 20.11%, 5.97% and 19.21%, gated tile flops 99.07%,
+  spine 67.6%.
+
+9.3 Release bars
+----------------
+
+The release bars ran on the same layouts, each with its own ``--out``. The
+tile's (4 threads, 15 minutes) ran while the top was being built::
+
+    SIGNOFF PASS vre_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+As at release 1.0, the tile's own testbench does not count at a release,
+and its mutant check passed with the same control survivor (survivor 107,
+the reset branch of ``value_ovf`` in word 13).
+
+The ECO top's release run was first started at 12:05 on 3 threads, while
+the judging steps ran. It started before the tile's whole run had written
+its report, which the ECO top's ``power``, ``ir`` and ``levels`` checks
+read, so those three stopped with an error (``there is no file
+build/signoff/vre_tile_full/report.json``), ``record`` missed the power
+figure, and the run ended ``SIGNOFF FAIL vre_top_eco (not signed off): 27
+passed; failed: power, ir, levels, record``. Every other check passed,
+DRC among them (72 minutes on 3 threads). It was run again after
+``make signoff`` had ended, on 12 threads, into a new ``--out``::
+
+    SIGNOFF PASS vre_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+It took 24 minutes, DRC among its checks (192 of the die's 960 windows,
+192,669 markers in the stock classes not judged, as in ECO run 1), and its
+mutant check caught 30 of 30 and 20 of 20 by the ECO's own bench. The
+record check passed (22 of 22 figures against ``runs/signoff.csv``).
+
+9.4 Worst paths in functional mode
+----------------------------------
+
+The three worst setup paths at SS and the three worst hold paths at FF of
+each level's whole run, printed by ``scripts/worst_paths.py`` from the
+sign-off command's path reports (``make worst-paths``). Times are in ps;
+the clock arrivals count from the clock's edge, the input delay is the
+port budget of an input, and the data path runs from the launch point.
+
+The tile (``vre_tile``), setup at SS:
+
+    =====  ===========================  ================================================  ========  ============  ===========  =============  =========  =====  =======
+    Slack  Start point                  End point                                         Group     Launch clock  Input delay  Capture clock  Data path  Cells  Library
+    =====  ===========================  ================================================  ========  ============  ===========  =============  =========  =====  =======
+    +36.9  control.draining$_SDFF_PP0_  accumulators/accumulator[1].gate.icg_leaf6        clk_core  192.0         0.0          126.2          709.1      9      -52.2
+    +38.1  control.draining$_SDFF_PP0_  accumulators/accumulator[2].gate.icg_leaf6        clk_core  192.0         0.0          126.8          708.8      9      -51.8
+    +38.2  t3_group_hot[1]$_SDFF_PP0_   accumulators/accumulator[7].value[35]$_SDFF_PP0_  clk_core  181.1         0.0          157.8          775.6      16     -32.2
+    =====  ===========================  ================================================  ========  ============  ===========  =============  =========  =====  =======
+
+The first two end at the enables of the accumulators' clock gates. The
+drain flag reaches them through an inverter with 34 loads, a NOR, an
+inverter, a buffer with 78 loads, an AO21 and three slew buffers; the clock
+gate's setup is 52 ps, and the gate's clock pin sits 66 ps earlier in the
+tree than the flag's flop, since the gate stands ahead of its branch. The
+third is the accumulators' 56-bit add: 16 cells from the group select to
+bit 35 of an accumulator.
+
+The tile, hold at FF:
+
+    =====  ================================================  ================================================  ========  ============  ===========  =============  =========  =====  =======
+    Slack  Start point                                       End point                                         Group     Launch clock  Input delay  Capture clock  Data path  Cells  Library
+    =====  ================================================  ================================================  ========  ============  ===========  =============  =========  =====  =======
+    +9.6   accumulators/drain_data[13]$_DFF_P_               control.t1_token$_SDFFE_PP0N_                     clk_core  95.8          0.0          112.7          40.8       2      6.3
+    +9.9   accumulators/accumulator[5].value[25]$_SDFF_PP0_  accumulators/accumulator[4].value[25]$_SDFF_PP0_  clk_core  95.4          0.0          114.8          41.2       2      6.8
+    +9.9   t0_axis[2].axis_position[12]$_DFF_P_              t1_axis[2].axis_displacement[5]$_DFF_P_           clk_core  96.1          0.0          107.7          33.2       1      6.6
+    =====  ================================================  ================================================  ========  ============  ===========  =============  =========  =====  =======
+
+All three are single hops between neighbouring flops, two of them scan
+links (``SI``) and one the drain shift between accumulators. Their capture
+clocks arrive 12 to 19 ps after their launch, and the tile's hold repair
+stops at its margin of 12 ps, so they sit near 10 ps.
+
+The top of release 1.0 (``vre_top``), setup at SS:
+
+    =====  =============================================  ============================================  ========  ============  ===========  =============  =========  =====  =======
+    Slack  Start point                                    End point                                     Group     Launch clock  Input delay  Capture clock  Data path  Cells  Library
+    =====  =============================================  ============================================  ========  ============  ===========  =============  =========  =====  =======
+    +38.6  lane_valid[14]                                 g_lane[14].u_tile                             clk_core  469.9         400.0        220.3          145.6      2      -30.2
+    +41.5  u_result_buffer.read_index[0]$_SDFFE_PN0P_     u_result_buffer.total_out[22]$_DFF_P_         clk_core  463.6         0.0          417.1          772.9      11     -23.3
+    +46.3  u_apb_core_port.acknowledge_toggle$_SDFF_PN0_  u_status.g_drop_count[6].count[8]$_SDFF_PP0_  clk_core  469.3         0.0          403.7          746.2      9      -26.1
+    =====  =============================================  ============================================  ========  ============  ===========  =============  =========  =====  =======
+
+The first is the lane input into the tile, which takes the lane's 400 ps
+budget in full and then the port's hold cell before the tile's pin. The
+second is the result buffer's read: the 24-entry select from the read
+index into the output total. The third is the APB acknowledge toggle into
+a drop counter's 32-bit increment.
+
+The ECO top of release 1.1 (``vre_top_eco``), setup at SS:
+
+    =====  ==============  =================================  ========  ============  ===========  =============  =========  =====  =======
+    Slack  Start point     End point                          Group     Launch clock  Input delay  Capture clock  Data path  Cells  Library
+    =====  ==============  =================================  ========  ============  ===========  =============  =========  =====  =======
+    +5.9   lane_valid[14]  u_status.late_pair[14]$_SDFF_PN0_  clk_core  469.9         400.0        412.0          383.5      7      -16.6
+    +24.9  lane_valid[6]   u_status.late_pair[6]$_SDFF_PN0_   clk_core  469.9         400.0        412.1          364.0      6      -17.4
+    +38.9  lane_valid[14]  g_lane[14].u_tile                  clk_core  469.9         400.0        222.7          147.8      2      -30.2
+    =====  ==============  =================================  ========  ============  ===========  =============  =========  =====  =======
+
+The first two are the new ``LATE_PAIR`` flops. Their paths take the
+lane's 400 ps budget, the released port hold cell (95 ps on the even
+lanes), the ECO's tap buffer, one or two wire buffers across to the status
+block, and the set logic. Their capture clock arrives at 412.0 ps, 57.9 ps
+before the register that the input budget counts from (469.9 ps with the
+late derate), since the new leaf was balanced into the port registers'
+window at SS and FF (section 4) on its early side; a capture at the
+reference register's arrival would have given them about 64 ps. The third
+is the tile's lane input of release 1.0, 0.3 ps better than in release
+1.0.
+
+Both tops, hold at FF (the ECO top's figures; the base top's differ by at
+most 0.6 ps in the clock arrivals and not in slack):
+
+    =====  ====================================================  ====================================================  ========  ============  ===========  =============  =========  =====  =======
+    Slack  Start point                                           End point                                             Group     Launch clock  Input delay  Capture clock  Data path  Cells  Library
+    =====  ====================================================  ====================================================  ========  ============  ===========  =============  =========  =====  =======
+    +19.4  u_adder_tree.g_level2[3].u_adder.sum_data[9]$_DFF_P_  u_adder_tree.g_level2[3].u_adder.sum_data[0]$_DFF_P_  clk_core  242.4         0.0          277.0          35.5       1      3.9
+    +19.6  u_core_reset.u_sync.data_out$_DFF_P_                  u_result_buffer.read_index[2]$_SDFFE_PN0P_            clk_core  245.4         0.0          279.9          34.7       1      6.0
+    +19.8  u_result_buffer.g_entry[12].stored[59]$_DFF_P_        u_result_buffer.g_entry[12].stored[28]$_DFF_P_        clk_core  255.3         0.0          292.1          34.4       1      5.9
+    =====  ====================================================  ====================================================  ========  ============  ===========  =============  =========  =====  =======
+
+All three are scan links from a flop's ``QN`` to the next flop's ``SI``
+with no cell between them. Their capture clocks arrive 35 to 37 ps after
+their launch, less the common-path credit of 30 to 36 ps, and the top's
+hold repair stops at its margin of 20 ps, so they sit at +19.4 to +19.8
+ps.

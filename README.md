@@ -12,6 +12,12 @@ macro and no SRAM. Throughput is 16 pairs a cycle, 18.0 G pairs/s.
 
 ![Top as released (run 10): 16 tiles in four rows, the spine between rows 2 and 3](runs/vre_top_route.png)
 
+The current release is 1.1 (section Release 1.1 below): release 1.0's tile
+and top with the late-pair status added to the top as an ECO, built and
+signed off by its release run, ECO run 2, from commit `486e4ed`. The
+results table that follows is that of release 1.0, whose figures release
+1.1 keeps except where its own table says otherwise.
+
 ## Results
 
 Every target of the requirements is listed below against the release run,
@@ -103,38 +109,60 @@ release 1.0: the RTL and testbench changes are patches in `eco/` that
 as `make` rebuilds it, with every start cell locked. The tile, its pins and
 its views are those of release 1.0.
 
-The figures below are those of ECO run 1 (`runs/vre_top_eco.rst`), built
-from the release run's database of release 1.0 with the ECO scripts of
-commit `abfb954`. The whole runs of the tile and of the base top were
-repeated on run 10's databases and passed again (28 and 30 passed), and
-the hand-off views of both releases passed their check with 18 files each
-(`runs/vre_top_eco.rst`, section 8).
+Release 1.1 is the layout of commit `486e4ed` as built by its release run,
+ECO run 2 (`runs/vre_top_eco.rst`, section 9): one `make signoff` on a
+fresh clone with an empty `build/`, 8 threads for the builds and three
+judging steps of 4 threads side by side, which rebuilt release 1.0 at both
+levels (netlists and DEF equal to run 10's, SPEF but for its date line)
+and the ECO on it (equal to ECO run 1's in the same way), judged every whole run and own check of both releases and
+wrote the views of both; then `signoff run --release` on the tile and on
+the ECO top, each with its own `--out`. The `make signoff` took 3 h 43 min
+and ended with all 12 judging steps passed and both hand-off checks
+passed, and the release bars gave **SIGNOFF PASS** on the tile (28 passed)
+and on the ECO top (31 passed; its first start, made before the tile's
+whole run had written the report that it reads, failed on that and was
+run again, as the record says). `runs/signoff.csv` holds ECO run 1's
+figures, which the release run's record check matched.
+
+![Release 1.1: the ECO's cells on the released top (drawn from ECO run 1's database, which ECO run 2 rebuilt file for file)](runs/vre_top_eco_route.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Whole sign-off of the ECO top (`vre_top_eco`), locked limits of the top | SIGNOFF PASS | SIGNOFF PASS, 30 passed | ECO run 1 |
-| Frozen pins, pin order, outline and placement of release 1.0 | no change | 0 changes each | ECO run 1 |
-| Cells added, removed, moved | at most 1,000, 0, 0 | 194, 0, 0 (none resized); 502 nets rerouted | ECO run 1 |
-| Equivalence with the synthesis of the patched RTL | proved | 3,240 of 3,240 registers, 108 of 108 outputs | ECO run 1 |
-| Function, late-pair cases and bit-exact totals | every run passes | 16 of 16 bench items (12 runs), gate-level 24 of 24 | ECO run 1 |
-| Line and branch coverage; mutants, all and control | 90%; 85%, 70% | 100% and 100%; 100% and 100% | ECO run 1 |
-| Top setup WNS at SS; hold WNS at FF | 0 ps | +5.9 ps (`lane_valid[14]` to `LATE_PAIR` bit 14); +19.4 ps | ECO run 1 |
-| Flat timing, func SS and FF, setup and hold | 0 ps | +23.9 / +29.3 ps, +174.7 / +9.7 ps | ECO run 1 |
-| Port registers' clock arrival from their mean | 44.45 ps | 19.3 ps at worst, 183 port registers, SS, TT and FF | ECO run 1 |
-| Insertion, every flop; skew across tiles | 595 ps; 100 ps | 366.5 to 510.1 ps (SS), 231.2 to 315.0 ps (FF); 49.2 and 34.3 ps | ECO run 1, flat |
-| Static IR drop, top share | 1.5% | 0.88% VDD, 0.95% VSS | ECO run 1 |
-| SLVT share | 35% | 5.92% (top's cells), 19.20% (whole block) | ECO run 1 |
-| Spine utilization (own window) | 56 to 70% | 68.1% | ECO run 1 |
-| Scan chains | at most 800 flops | chain 68 466 flops; all 72 shift | ECO run 1 |
-| DRC, routing, LVS | clean | clean in the default draw (192,669 stock markers not judged), 0 opens, LVS pass | ECO run 1 |
+| Whole sign-off of the ECO top (`vre_top_eco`), locked limits of the top | SIGNOFF PASS | SIGNOFF PASS, 31 passed, in the whole run and with `--release` | ECO run 2 |
+| Whole sign-off of the tile and of the base top, unchanged | SIGNOFF PASS | SIGNOFF PASS, 28 and 30 passed; the tile with `--release` too | ECO run 2 |
+| Frozen pins, pin order, outline and placement of release 1.0 | no change | 0 changes each | ECO run 2 |
+| Cells added, removed, moved | at most 1,000, 0, 0 | 194, 0, 0 (none resized); 502 nets rerouted | ECO run 2 |
+| Equivalence with the synthesis of the patched RTL | proved | 3,240 of 3,240 registers, 108 of 108 outputs | ECO run 2 |
+| Function, late-pair cases and bit-exact totals | every run passes | 16 of 16 bench items (12 runs), gate-level 24 of 24 | ECO run 2 |
+| Line and branch coverage; mutants, all and control | 90%; 85%, 70% | 100% and 100%; 100% and 100% (30 and 20 of 20) | ECO run 2, `--release` |
+| Top setup WNS at SS; hold WNS at FF | 0 ps | +5.9 ps (`lane_valid[14]` to `LATE_PAIR` bit 14); +19.4 ps | ECO run 2 |
+| Flat timing, func SS and FF, setup and hold | 0 ps | +23.9 / +29.3 ps, +174.7 / +9.7 ps | ECO run 2 |
+| Port registers' clock arrival from their mean | 44.45 ps | 19.3 ps at worst, 183 port registers, SS, TT and FF | ECO run 2 |
+| Insertion, every flop; skew across tiles | 595 ps; 100 ps | 366.5 to 510.1 ps (SS), 231.2 to 315.0 ps (FF); 49.2 and 34.3 ps | ECO run 2, flat |
+| Static IR drop, top share | 1.5% | 0.88% VDD, 0.95% VSS | ECO run 2 |
+| SLVT share | 35% | 5.92% (top's cells), 19.20% (whole block) | ECO run 2 |
+| Spine utilization (own window) | 56 to 70% | 68.1% | ECO run 2 |
+| Scan chains | at most 800 flops | chain 68 466 flops; all 72 shift | ECO run 2 |
+| DRC, routing, LVS | clean | clean in the default draw (192,669 stock markers not judged), 0 opens, LVS pass | ECO run 2 |
 
-Still open for release 1.1:
+The figures of the tile are those of release 1.0 (table above), which the
+release run gave again. The worst paths of each level are listed in the
+ECO's run record, section 9: at SS the ECO top's three worst setup paths
+are the new flops' and the tiles' inputs from `lane_valid`, with the port's
+400 ps budget taken in full; at FF the three worst hold paths of both
+levels are single hops between neighbouring flops, mostly scan links, held
+near the flows' hold-repair margins (12 ps in the tile, 20 ps in the top).
 
-- The release run of release 1.1 (one `make signoff` on a fresh clone of
-  the release commit, then `--release` on the tile and the ECO top) was not
-  made. ECO run 1 rebuilt only the ECO stages, on release 1.0's database.
-  Until that run, release 1.1 is not released, and the views of record are
-  those of release 1.0.
+Open at release 1.1, and stated so:
+
+- The setup margin of the lane taps is 5.9 ps at SS in sign-off, the least
+  of the block. It rests on the port hold cells of the even lanes, which
+  are released cells and stay, and on the new flops' leaf, balanced into
+  the port registers' window on its early side (57.9 ps before the
+  register that the lane budget counts from).
+- The mutant draw of the whole run put no mutant in the `LATE_PAIR` logic.
+  Four hand-made faults in it were caught by the bench (verification plan,
+  section 8.2), but they are not among the project's checks.
 - Everything listed open for release 1.0 above stays open.
 
 ## Tools
@@ -157,7 +185,8 @@ the floorplan and scan check (and its failure on a bad settings file),
 the SLVT and hand-off view checks on their bad inputs, the unit testbench
 of the status registers (and its failure on a wrapping counter), the
 patched copy of release 1.1 with `signoff --only lock,design,bench` and its
-unit testbench, and `signoff --early` on the placed tile and on the
+unit testbench, the worst-path table on a written report (and its failure
+on a cut one), and `signoff --early` on the placed tile and on the
 synthesized netlists of the top and of the ECO's patched RTL. It prints
 `N passed, N failed` and takes about 20 minutes.
 
@@ -177,6 +206,7 @@ synthesized netlists of the top and of the ECO's patched RTL. It prints
 | `make eco-gds` | the ECO of release 1.1 on release 1.0's routed top, to GDS (flow variant `eco`) |
 | `make eco-signoff`, `make eco-checks`, `make eco-flat-timing`, `make eco-clock-insertion`, `make eco-four-state` | the ECO top's whole sign-off run and own checks |
 | `make eco-slack` | slack of the released paths that the ECO loads, before and after |
+| `make worst-paths` | the three worst setup paths at SS and hold paths at FF of each level's whole run, functional mode |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of release 1.1 (ECO top, tile of release 1.0), with a manifest |
 | `make handoff-1.0` | the same views of release 1.0, in `build/handoff_1.0` |
 | `make signoff` | all of the above from a clean checkout, both releases; fails unless every judging step passes |
