@@ -122,7 +122,10 @@ passed, and the release bars gave **SIGNOFF PASS** on the tile (28 passed)
 and on the ECO top (31 passed; its first start, made before the tile's
 whole run had written the report that it reads, failed on that and was
 run again, as the record says). `runs/signoff.csv` holds ECO run 1's
-figures, which the release run's record check matched.
+figures, which the release run's record check matched. The commits after
+`486e4ed` add only the worst-path table (`scripts/worst_paths.py`, its CI
+steps and `make worst-paths`) and documents; no input of a layout or of a
+sign-off run changed.
 
 ![Release 1.1: the ECO's cells on the released top (drawn from ECO run 1's database, which ECO run 2 rebuilt file for file)](runs/vre_top_eco_route.png)
 
