@@ -124,8 +124,8 @@ whole run had written the report that it reads, failed on that and was
 run again, as the record says). `runs/signoff.csv` holds ECO run 1's
 figures, which the release run's record check matched. The commits after
 `486e4ed` add only the worst-path table (`scripts/worst_paths.py`, its CI
-steps and `make worst-paths`) and documents; no input of a layout or of a
-sign-off run changed.
+steps and `make worst-paths`) and documents; no recipe, script or source that builds a layout or
+runs sign-off changed.
 
 ![Release 1.1: the ECO's cells on the released top (drawn from ECO run 1's database, which ECO run 2 rebuilt file for file)](runs/vre_top_eco_route.png)
 
