@@ -119,14 +119,38 @@ def summary(report):
     with open(report) as handle:
         for line in handle:
             if re.match(r"(setup|hold)_(wns|tns)_ps|unconstrained|unclocked|gates_held_open"
-                        r"|  (top|tile|all) flops|clk_\w+, driver|  (insertion|skew),", line):
+                        r"|  (top|tile|all) flops|  mean, top flops|clk_\w+, driver|  (insertion|skew),", line):
                 print("  " + line.rstrip())
 
 
-def judge(kind, reports):
+def mean_arrival(report):
+    """Corner and clk_core's mean arrival at the top's flops in a clock report."""
+    with open(report) as handle:
+        text = handle.read()
+    corner = re.search(r"^Clock insertion over .*, (\w+) corner$", text, re.M)
+    section = re.search(r"^clk_core, driver delay.*?(?=^clk_\w+, driver delay|\Z)", text, re.M | re.S)
+    mean = section and re.search(r"^  mean, top flops\s+(-?\d+\.\d+)$", section.group(0), re.M)
+    if not corner or not mean:
+        raise CheckError(f"{report} gives no corner or no clk_core mean at the top's flops")
+    return corner.group(1), float(mean.group(1))
+
+
+def judge(kind, reports, references=None, window=None):
     status = PASSED
     for report in reports:
         result, reasons = verdict(report, kind)
+        if references:
+            corner, mean = mean_arrival(report)
+            if corner not in references:
+                raise CheckError(f"no reference mean arrival for the {corner} corner")
+            offset = mean - references[corner]
+            line = (f"mean arrival at the top's flops {mean:.1f} ps, release 1.x {references[corner]:.1f} ps, "
+                    f"{offset:+.1f} ps (window {window:g} ps)")
+            if abs(offset) > window:
+                reasons.append("FAIL " + line)
+                result = "FAIL"
+            else:
+                reasons.append("pass " + line)
         print(f"{VERDICTS[kind]} {result}  {report}")
         summary(report)
         for reason in reasons:
@@ -134,6 +158,17 @@ def judge(kind, reports):
         if result != "PASS":
             status = FAILED
     return status
+
+
+def references_of(text):
+    """CORNER=PS,... as a dictionary."""
+    found = {}
+    for item in text.split(","):
+        corner, _, value = item.partition("=")
+        if corner not in CORNER_LISTS or not value:
+            raise CheckError(f"unread reference '{item}'")
+        found[corner] = float(value)
+    return found
 
 
 # ----------------------------------------------------------------------------
@@ -154,7 +189,7 @@ def session(args):
     stem = os.path.join(os.path.abspath(args.out), f"{args.mode}_{args.corner}")
     report = stem + ".rpt"
     clock_report = os.path.join(os.path.abspath(args.out), f"clock_{args.corner}.rpt")
-    for stale in (report, clock_report if args.mode == "func" else None):
+    for stale in (report, stem + ".end", stem + ".budgets", clock_report if args.mode == "func" else None):
         if stale and os.path.exists(stale):
             os.remove(stale)
 
@@ -164,7 +199,8 @@ def session(args):
                        FLAT_TILES=tile_count(os.path.join(ROOT, LEVEL_CONFIGS[0])),
                        FLAT_CLOCKS=clock_limits(os.path.join(ROOT, args.limits), args.mode),
                        FLAT_PORT_DRIVER=driver, FLAT_PORT_LOAD=load,
-                       FLAT_REPORT=report, FLAT_SDC_OUT=stem + ".sdc",
+                       FLAT_REPORT=report, FLAT_SDC_OUT=stem + ".sdc", FLAT_ENDPOINTS=stem + ".end",
+                       FLAT_BUDGET_REPORT=stem + ".budgets" if args.mode == "func" else "",
                        FLAT_CLOCK_REPORT=clock_report if args.mode == "func" else "",
                        **{name: os.path.abspath(os.path.join(ROOT, path)) for name, path in inputs.items()})
 
@@ -211,12 +247,17 @@ def main():
     check = commands.add_parser("judge", help="verdicts of finished reports")
     check.add_argument("kind", choices=tuple(VERDICTS))
     check.add_argument("reports", nargs="+")
+    check.add_argument("--mean-reference", help="clock only: slow=PS,fast=PS, release 1.x's mean arrival")
+    check.add_argument("--mean-window", type=float, default=10.0)
 
     args = parser.parse_args()
     try:
         if args.command == "session":
             return session(args)
-        return judge(args.kind, args.reports)
+        references = references_of(args.mean_reference) if args.mean_reference else None
+        if references and args.kind != "clock":
+            raise CheckError("a mean reference is judged on clock reports only")
+        return judge(args.kind, args.reports, references, args.mean_window)
     except (CheckError, OSError, tomllib.TOMLDecodeError, KeyError, ValueError) as problem:
         print(f"FAIL {problem}")
         return BROKEN

@@ -317,6 +317,27 @@ sta::report_line "FLAT TIMING [expr {[llength $failures] ? "FAIL" : "PASS"}]"
 sta::redirect_file_end
 file rename -force $report.partial $report
 
+# ----------------------------------------------------------------------------
+# Failing endpoints
+# ----------------------------------------------------------------------------
+
+# Every endpoint that fails setup or hold, with its worst path's startpoint,
+# for sorting by class.
+sta::redirect_file_begin $::env(FLAT_ENDPOINTS).partial
+sta::report_line "failing endpoints, setup"
+report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 \
+  -format summary -digits 1
+sta::report_line "failing endpoints, hold"
+report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 \
+  -format summary -digits 1
+sta::report_line "end of failing endpoints"
+sta::redirect_file_end
+file rename -force $::env(FLAT_ENDPOINTS).partial $::env(FLAT_ENDPOINTS)
+
+if {$::env(FLAT_BUDGET_REPORT) ne ""} {
+  source scripts/tile_budgets.tcl
+}
+
 # ============================================================================
 # Clock insertion over both levels
 # ============================================================================
@@ -425,6 +446,16 @@ foreach clock {clk_core clk_apb} {
   sta::report_line ""
   sta::report_line [format "  earliest  %8.1f  %s" [expr {[lindex $earliest 1] - $origin}] [lindex $earliest 0]]
   sta::report_line [format "  latest    %8.1f  %s" [expr {[lindex $latest 2] - $origin}] [lindex $latest 0]]
+
+  # The mean of the top's own registers, midway between early and late, is
+  # the arrival that the cluster balances its neighbouring registers to.
+  if {[llength $top_rows]} {
+    set total 0.0
+    foreach row $top_rows {
+      set total [expr {$total + [lindex $row 3]}]
+    }
+    sta::report_line [format "  mean, top flops  %8.1f" [expr {$total / [llength $top_rows] - $origin}]]
+  }
 
   if {$clock ne "clk_core"} {
     continue

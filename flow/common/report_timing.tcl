@@ -116,3 +116,48 @@ report_design_area
 
 sta::redirect_file_end
 file rename -force $report $::env(REPORT_FILE)
+
+# ----------------------------------------------------------------------------
+# Failing endpoints
+# ----------------------------------------------------------------------------
+
+# Every endpoint that fails setup or hold, with its worst path's startpoint,
+# for sorting by class.
+if {[info exists ::env(REPORT_ENDPOINTS)]} {
+  sta::redirect_file_begin $::env(REPORT_ENDPOINTS).partial
+  sta::report_line "failing endpoints, setup"
+  report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 \
+    -format summary -digits 1
+  sta::report_line "failing endpoints, hold"
+  report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 \
+    -format summary -digits 1
+  sta::report_line "end of failing endpoints"
+  sta::redirect_file_end
+  file rename -force $::env(REPORT_ENDPOINTS).partial $::env(REPORT_ENDPOINTS)
+}
+
+# ----------------------------------------------------------------------------
+# Worst slack at each port
+# ----------------------------------------------------------------------------
+
+# The worst setup slack of the paths from each input and to each output,
+# to set the tile's budgets against flat timing.
+if {[info exists ::env(REPORT_PORT_SLACK)]} {
+  set handle [open $::env(REPORT_PORT_SLACK).partial w]
+  puts $handle "port slack, setup"
+  foreach port [lsort -dictionary [lmap port [all_inputs -no_clocks] {get_full_name $port}]] {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] && ![[lindex $ends 0] is_unconstrained]} {
+      puts $handle [format "%-24s input  %9.1f" $port [sta::time_sta_ui [[lindex $ends 0] slack]]]
+    }
+  }
+  foreach port [lsort -dictionary [lmap port [all_outputs] {get_full_name $port}]] {
+    set ends [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] && ![[lindex $ends 0] is_unconstrained]} {
+      puts $handle [format "%-24s output %9.1f" $port [sta::time_sta_ui [[lindex $ends 0] slack]]]
+    }
+  }
+  puts $handle "end of port slack"
+  close $handle
+  file rename -force $::env(REPORT_PORT_SLACK).partial $::env(REPORT_PORT_SLACK)
+}
