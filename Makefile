@@ -222,7 +222,7 @@ tile-clean:
 # Top flow
 # ============================================================================
 
-TOP_CONFIG   = $(CURDIR)/flow/vre_top/config.mk
+TOP_CONFIG  ?= $(CURDIR)/flow/vre_top/config.mk
 TOP_WORK    ?= $(CURDIR)/build/vre_top
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/vre_top/base
 TOP_REPORTS  = $(TOP_WORK)/reports/asap7/vre_top/base
@@ -264,7 +264,10 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_LATE = $(TOP_FLOW) DONT_USE_CELLS='$(TOP_HOLD_DONT_USE)'
 
 TOP_RTL = $(shell python3 flow/vre_top/top_files.py $(TOP_JSON) $(CURDIR) 2>/dev/null)
-TOP_SDC = constraints/vre_top_flow.sdc constraints/vre_top_common.sdc /opt/signoff/sdc.tcl
+# The grade's top runs these rules with its own configuration, constraints
+# and tile (make/g1200.mk).
+TOP_SDC_STEM ?= constraints/vre_top
+TOP_SDC = $(TOP_SDC_STEM)_flow.sdc $(TOP_SDC_STEM)_common.sdc /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
 # Tile views
@@ -275,14 +278,15 @@ TOP_SDC = constraints/vre_top_flow.sdc constraints/vre_top_common.sdc /opt/signo
 # The database is no prerequisite, because its rules belong to the tile
 # flow: top-views writes the views again after a tile run.
 TILE_VIEWS       ?= $(TOP_WORK)/tile
-TILE_DATABASE_DIR = $(CURDIR)/build/vre_tile/results/asap7/vre_tile/base
+TILE_DATABASE_DIR ?= $(CURDIR)/build/vre_tile/results/asap7/vre_tile/base
 TILE_SOURCE       = $(lastword $(wildcard $(addprefix $(TILE_DATABASE_DIR)/, \
                       3_3_place_gp.odb 3_place.odb 4_cts.odb 6_final.odb)))
 TILE_VIEW_FILES   = $(TILE_VIEWS)/vre_tile.lef $(TILE_VIEWS)/vre_tile_ss.lib \
                     $(TILE_VIEWS)/vre_tile_tt.lib $(TILE_VIEWS)/vre_tile_ff.lib
 
-TOP_VIEW_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/tile_views.tcl \
-               TILE_DATABASE=$(TILE_SOURCE) TILE_VIEW_SDC=$(CURDIR)/flow/vre_top/tile_views.sdc
+TILE_VIEW_SDC ?= $(CURDIR)/flow/vre_top/tile_views.sdc
+TOP_VIEW_RUN   = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/tile_views.tcl \
+                 TILE_DATABASE=$(TILE_SOURCE) TILE_VIEW_SDC=$(TILE_VIEW_SDC)
 
 define top_write_views
 	@test -n "$(TILE_SOURCE)" || { echo "no placed tile under $(TILE_DATABASE_DIR)"; exit 1; }
@@ -295,7 +299,7 @@ define top_write_views
 	    VIEW_LIB=$(TILE_VIEWS)/vre_tile_ff.lib
 endef
 
-$(TILE_VIEW_FILES) &: flow/vre_top/tile_views.tcl flow/vre_top/tile_views.sdc
+$(TILE_VIEW_FILES) &: flow/vre_top/tile_views.tcl $(TILE_VIEW_SDC)
 	$(top_write_views)
 
 # ----------------------------------------------------------------------------
@@ -343,17 +347,17 @@ $(TOP_STAMPS)/route_repair.sha256: flow/vre_top/route_extract.tcl flow/vre_top/r
 $(TOP_STAMPS)/gds.sha256: $(wildcard $(TILE_DATABASE_DIR)/6_final.gds) FORCE
 	$(call tile_stamp)
 
-$(TOP_STAMPS)/place_report.sha256: flow/vre_top/report_gpl.tcl constraints/vre_top_func.sdc \
-                                   constraints/vre_top_common.sdc /opt/signoff/sdc.tcl FORCE
+$(TOP_STAMPS)/place_report.sha256: flow/vre_top/report_gpl.tcl $(TOP_SDC_STEM)_func.sdc \
+                                   $(TOP_SDC_STEM)_common.sdc /opt/signoff/sdc.tcl FORCE
 	$(call tile_stamp)
 
 $(TOP_STAMPS)/clock_report.sha256: flow/vre_top/report_clock.tcl flow/vre_top/clock_arrivals.tcl \
-                                   constraints/vre_top_func.sdc constraints/vre_top_common.sdc \
+                                   $(TOP_SDC_STEM)_func.sdc $(TOP_SDC_STEM)_common.sdc \
                                    /opt/signoff/sdc.tcl FORCE
 	$(call tile_stamp)
 
-$(TOP_STAMPS)/timing_report.sha256: flow/common/report_timing.tcl constraints/vre_top_func.sdc \
-                                    constraints/vre_top_shift.sdc constraints/vre_top_common.sdc \
+$(TOP_STAMPS)/timing_report.sha256: flow/common/report_timing.tcl $(TOP_SDC_STEM)_func.sdc \
+                                    $(TOP_SDC_STEM)_shift.sdc $(TOP_SDC_STEM)_common.sdc \
                                     /opt/signoff/sdc.tcl FORCE
 	$(call tile_stamp)
 
@@ -438,13 +442,13 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/gds.sha256
 $(TOP_REPORTS)/top_gpl.rpt: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/place_report.sha256
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/report_gpl.tcl \
 	    RUN_LOG_NAME_STEM=report_gpl ODB_FILE=$< REPORT_FILE=$@ \
-	    REPORT_SDC=$(CURDIR)/constraints/vre_top_func.sdc
+	    REPORT_SDC=$(CURDIR)/$(TOP_SDC_STEM)_func.sdc
 	test -s $@
 
 $(TOP_REPORTS)/top_place.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/place_report.sha256
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/report_gpl.tcl \
 	    RUN_LOG_NAME_STEM=report_place ODB_FILE=$< REPORT_FILE=$@ \
-	    REPORT_SDC=$(CURDIR)/constraints/vre_top_func.sdc
+	    REPORT_SDC=$(CURDIR)/$(TOP_SDC_STEM)_func.sdc
 	test -s $@
 
 # Clock reports are named clock_STAGE_CORNER.rpt and timing reports
@@ -456,21 +460,21 @@ top_report_corner = $(word 2,$(subst _, ,$*))
 $(TOP_REPORTS)/clock_cts_%.rpt: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/clock_report.sha256
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/report_clock.tcl \
 	    RUN_LOG_NAME_STEM=4_clock_$* ODB_FILE=$< REPORT_CORNER=$* REPORT_FILE=$@ \
-	    REPORT_SDC=$(CURDIR)/constraints/vre_top_func.sdc
+	    REPORT_SDC=$(CURDIR)/$(TOP_SDC_STEM)_func.sdc
 
 $(TOP_REPORTS)/clock_route_%.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/clock_report.sha256
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/report_clock.tcl \
 	    RUN_LOG_NAME_STEM=6_clock_$* ODB_FILE=$< REPORT_CORNER=$* REPORT_FILE=$@ \
-	    REPORT_SDC=$(CURDIR)/constraints/vre_top_func.sdc SPEF_FILE=$(TOP_RESULTS)/6_final.spef
+	    REPORT_SDC=$(CURDIR)/$(TOP_SDC_STEM)_func.sdc SPEF_FILE=$(TOP_RESULTS)/6_final.spef
 
 $(TOP_REPORTS)/timing_cts_%.rpt: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/timing_report.sha256
-	REPORT_ODB=$< REPORT_SDC=constraints/vre_top_$(top_report_mode).sdc \
+	REPORT_ODB=$< REPORT_SDC=$(TOP_SDC_STEM)_$(top_report_mode).sdc \
 	    REPORT_CORNER=$(top_report_corner) REPORT_FILE=$@ \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=4_report_$*
 	test -s $@
 
 $(TOP_REPORTS)/timing_route_%.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/timing_report.sha256
-	REPORT_ODB=$< REPORT_SDC=constraints/vre_top_$(top_report_mode).sdc \
+	REPORT_ODB=$< REPORT_SDC=$(TOP_SDC_STEM)_$(top_report_mode).sdc \
 	    REPORT_CORNER=$(top_report_corner) REPORT_SPEF=$(TOP_RESULTS)/6_final.spef REPORT_FILE=$@ \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=6_report_$*
 	test -s $@
@@ -583,4 +587,4 @@ tile-checks: tile-slvt tile-gated tile-scan-shift
 # Checks across the hierarchy, hand-off views and the full sign-off run
 # ============================================================================
 
-include make/eco.mk make/flat.mk make/checks.mk make/handoff.mk make/units.mk
+include make/eco.mk make/flat.mk make/checks.mk make/handoff.mk make/units.mk make/g1200.mk

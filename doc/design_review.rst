@@ -150,3 +150,37 @@ No.  Failing case                                      Severity  Fix            
      drain" left both cases open.
 ===  ================================================  ========  ================================================  ==================================
 
+
+5. Review of the 1.2 GHz grade
+==============================
+
+The 1.2 GHz grade (specification, section 11) was reviewed against the
+requirements, the plan's change, the grade's limits and release 1.1's
+records, for what breaks at 833 ps in the timing, area, power and IR
+budgets and in the drop-in rule. The findings are numbered as in the
+plan's section on the grade and listed below.
+
+====  ================================================  ========  ================================================  ==================================
+No.   Failing case                                      Severity  Fix                                               Covered by
+====  ================================================  ========  ================================================  ==================================
+11.1  The released outline scripts size the tile at     high      The grade's floorplan (die, core, tile origins,   the grade's ``frozen`` check
+      58% of its synthesized area, rounded to sites               spine rows and pins) is read from release 1.x's   (pins, pin order, outline) and its
+      and rows. Three more flops give 1,350 sites and             layout (``g1200/start``, written by               die-area goals at both levels;
+      a die of 4,732.1 um2, over the locked 4,730, and            ``flow/common/write_start.tcl``) and never        ``check_start_area.py`` in CI
+      38.5 um2 more at the top adds a 53rd spine row.             derived from the grade's synthesis.
+11.2  The spine started at 57.1%, and the ECO alone     medium    The window is release 1.x's starting              ``check_start_area.py`` on the
+      brings it to 57.6%, so a 58 to 60% window fails             utilization (tile 58.0%, spine 57.1%) plus at     grade's synthesis of each level,
+      with no RTL change at all.                                  most 3% of added cell area.                       in CI and in ``make signoff``
+11.3  Flat timing of release 1.0 read +25.2 ps at SS    medium    Release 1.1 is first timed flat at 833 ps, the    ``make g1200-measure``
+      against +36.9 ps (tile) and +38.6 ps (top), so a            tile's port budgets are derived again from the    (``runs/vre_g1200_measure.rst``);
+      grade closed to zero at each level fails flat.              flat slack at each tile port, and each level      flat timing at SS and FF in both
+                                                                  closes with margin.                               modes on every grade layout
+11.4  A grade whose trees land 20 ps later passes its   medium    The grade keeps the mean clock arrival at the     ``flat_timing.py judge clock
+      own sign-off, but the result link's receiver                top's registers within 10 ps of release 1.x's     --mean-reference`` at SS and FF,
+      loses 20 ps of its 355 ps and each lane input               (438.8 ps at SS, 269.9 ps at FF).                 and its bad input in CI
+      about 12 ps of hold in the cluster.
+11.5  The top's SDC sets the scan ports' functional     low       The grade's configuration states them as 40% of   the ``sdc`` check of the grade's
+      delays at 40% of the period (333.2 ps at 833),              the period (``input_pct``, ``output_pct``).       top
+      and release 1.x's configuration requires 0.355
+      ns, so a copied configuration fails ``sdc``.
+====  ================================================  ========  ================================================  ==================================

@@ -109,6 +109,32 @@ step top_early        signoff run signoff/vre_top.toml --early $TOP_BASE/1_2_yos
 step eco_synth        make eco-synth
 step eco_early        signoff run signoff/vre_top_eco.toml --early $ECO_BASE/1_2_yosys.v
 
+# ----------------------------------------------------------------------------
+# 1.2 GHz grade: patched copy, benches, tile placement and top synthesis
+# ----------------------------------------------------------------------------
+
+G_TILE_BASE=build/vre_tile_g1200/results/asap7/vre_tile/base
+G_TOP_BASE=build/vre_top_g1200/results/asap7/vre_top/base
+
+step g1200_source         make g1200-source
+step g1200_tile_function  signoff run signoff/vre_tile_g1200.toml --only lock,design,bench \
+                              --out build/signoff/ci_g1200_tile_function
+step g1200_top_function   signoff run signoff/vre_top_g1200.toml --only lock,design,bench \
+                              --out build/signoff/ci_g1200_top_function
+step g1200_tile_gpl       make g1200-tile-gpl
+step g1200_tile_floorplan make g1200-tile-check-gpl
+step g1200_tile_start     make g1200-tile-start-area
+step g1200_start_bad      must_fail_with "FAIL starting utilization" scripts/check_start_area.py tile \
+                              --stat build/vre_tile_g1200/reports/asap7/vre_tile/base/synth_stat.txt \
+                              --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
+                              --outline g1200/start/vre_tile.mk --settings tests/cases/start_area_smaller.mk
+step g1200_tile_early     signoff run signoff/vre_tile_g1200.toml --early $G_TILE_BASE/3_3_place_gp.odb
+step g1200_top_synth      make g1200-top-synth
+step g1200_top_start      make g1200-top-start-area
+step g1200_top_early      signoff run signoff/vre_top_g1200.toml --early $G_TOP_BASE/1_2_yosys.v
+step g1200_mean_bad       must_fail_with "FAIL mean arrival" python3 scripts/flat_timing.py judge clock \
+                              tests/cases/clock_mean_late.rpt --mean-reference slow=438.8,fast=269.9
+
 echo
 if ((failed > 0)); then
     echo "failed steps: ${failures[*]}"
