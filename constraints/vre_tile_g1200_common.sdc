@@ -33,27 +33,34 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set period  [get_property [get_clocks clk_core] period]
 
-set lane_inputs   [get_ports {lane_valid lane_pos[*] lane_force[*] lane_group[*]}]
-set spine_inputs  [get_ports {bcast_valid bcast_eos bcast_pos[*] stall group_en[*] rst_core}]
-set spine_outputs [get_ports {drain_valid drain_data[*] drain_ovf drop_pulse}]
+set lane_inputs      [get_ports {lane_valid lane_pos[*] lane_force[*] lane_group[*]}]
+set broadcast_inputs [get_ports {bcast_valid bcast_eos bcast_pos[*] stall}]
+set control_inputs   [get_ports {group_en[*] rst_core}]
+set spine_outputs    [get_ports {drain_valid drain_data[*] drain_ovf drop_pulse}]
 
 # The budgets are read from flat timing of release 1.1 at 833 ps, where
 # scripts/tile_budgets.py set each tile port's flat slack against the tile's
 # own slack at that port. The worst port of each group needed 584 ps (lanes),
-# 637 ps (spine inputs, the reset at the farthest tile), 668 ps (drain
-# outputs into the spine's adder tree) and 658 ps (scan inputs).
+# 605 ps (broadcast and stall), 637 ps (the reset at the farthest tile) and
+# 668 ps (drain outputs into the spine's adder tree).
 set_input_delay {*}$outside -max 590 $lane_inputs
 set_input_delay {*}$outside -min 0   $lane_inputs
 
-set_input_delay {*}$outside -max 640 $spine_inputs
-set_input_delay {*}$outside -min 0   $spine_inputs
+set_input_delay {*}$outside -max 610 $broadcast_inputs
+set_input_delay {*}$outside -min 0   $broadcast_inputs
+
+set_input_delay {*}$outside -max 640 $control_inputs
+set_input_delay {*}$outside -min 0   $control_inputs
 
 set_output_delay {*}$outside -max 670 $spine_outputs
 set_output_delay {*}$outside -min 0   $spine_outputs
 
-# Scan inputs keep 80% of the period for the route from the top's test pins,
-# and scan outputs 40% for the route back.
-set_input_delay  {*}$outside -max [expr {0.8 * $period}] [get_ports {scan_in[*]}]
+# Scan ports keep 40% of the period each way for the route to the top's test
+# pins. Flat timing read 658 ps at the scan inputs, but a budget that large
+# leaves no setup slack for the hold cells that the tile needs on them
+# against the zero minimum (hold -6.9 ps at FF in the routed trial), so the
+# top meets the scan inputs' setup through the tile's timing views instead.
+set_input_delay  {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0                       [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.4 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0                       [get_ports {scan_out[*]}]

@@ -16,7 +16,7 @@ low bits. Timing follows section 3 of the block specification.
 ================  ===================  ===  ==========  ==================================
 Port              Width                Dir  Clock       Meaning
 ================  ===================  ===  ==========  ==================================
-``clk_core``      1                    in               core clock, 889 ps
+``clk_core``      1                    in               core clock, 889 ps (833 ps in 2.0)
 ``rst_core_n``    1                    in   async       core reset, active low
 ``lane_valid``    LANES                in   clk_core    bit k: lane k holds a pair
 ``lane_pos``      72 x LANES           in   clk_core    lane k at 72k+71:72k, 3 x 24 bits
@@ -221,3 +221,13 @@ Access during an APB reset               ``apb_pready`` stays low until the
 Access in the first ``clk_apb`` cycle    completes normally
 after an APB reset
 =======================================  ======================================
+
+5. Speed grades
+===============
+
+Release 2.0 is the 1.2 GHz grade, with ``clk_core`` at 833 ps. It changes
+nothing at the ports of the block or of the tile: the names, directions,
+widths, protocols, registers, reset behaviour and cycle timing of sections
+1 to 4 hold as they stand, and ``INFO`` reads revision 1 in both grades.
+The port budgets in picoseconds are those of release 1.x (specification,
+section 11.2), and so are the outlines, pin places and pin order.

@@ -772,3 +772,93 @@ lanes start behind the released hold cell at their pin, so the ECO
 repairs the new nets on their global routes before the only full detailed
 route and once more on extracted wires.
 
+
+11. Release 2.0: the 1.2 GHz grade
+==================================
+
+11.1 Change
+-----------
+
+The accelerator's next part runs its HBM at 9.6 Gb/s, and ``clk_core``
+stays one eighth of the pin rate, so the grade runs at 833 ps in
+functional mode. Throughput is 16 pairs a cycle, 19.2 G pairs/s. The
+function is release 1.1's, ``LATE_PAIR`` included, with the same cycle
+behaviour at every port, and ``INFO`` keeps revision 1. The locked
+testbench of release 1.1 passes unchanged on the grade's RTL. Scan shift
+and APB stay at 100 MHz, and every other target of the requirements holds
+unchanged.
+
+The grade is a drop-in for release 1.x. The tile and the top keep release
+1.x's outlines, pins and pin order, and the cluster's floorplan and bump
+array take either grade. The grade's floorplan is read from release 1.x's
+layout and never derived from its own synthesis, because the outline
+scripts round to sites and rows and three more flops in the tile would
+move its outline past the locked 4,730 um2. ``flow/common/write_start.tcl``
+writes release 1.1's die, rows and pins from its final databases into
+``g1200/start`` (a DEF and the outline settings of each level), and the
+grade's flows and its ``[frozen]`` checks start from those files, so that
+the grade's own run needs no rebuild of release 1.x. With the outline
+fixed, the cell area that a grade change adds must stay within 3% of
+release 1.x's, so the starting utilization lies between 58.0% and 59.7% in
+the tile and between 57.1% and 58.8% in the spine.
+
+The grade's levels are ``vre_tile_g1200`` and ``vre_top_g1200``. Their
+sources are release 1.1's, made by applying the ECO's patches and then the
+grade's own patches in ``g1200/`` to a copy (``make g1200-source``).
+
+11.2 Budgets at 833 ps
+----------------------
+
+The top's port budgets stay in picoseconds, because they are the
+neighbours' clock-to-output and setup times at the same corner. The share
+of the cycle that each top input keeps therefore shrinks by 56 ps, as
+listed below.
+
+===========================  ======  ==========  ===================
+Port                         Dir     Top budget  Left of 833 ps
+===========================  ======  ==========  ===================
+``lane_*``                   in      400 ps      433 ps
+``bcast_*``                  in      445 ps      388 ps
+``stall``                    in      485 ps      348 ps
+``res_valid``, ``res_data``  out     355 ps      478 ps
+``busy``                     out     445 ps      388 ps
+scan ports, functional mode  in/out  40%         500 ps (333.2 ps)
+===========================  ======  ==========  ===================
+
+The tile's budgets of release 1.x were derived from the top's at 889 ps.
+Flat timing of release 1.1 at 833 ps showed each of them short of the
+top's real paths (run record ``runs/vre_g1200_measure.rst``, section 4).
+The grade's tile budgets are the delays that make the tile's own slack at
+its worst port equal the flat slack there, rounded up, and are listed
+below.
+
+===========================  ======  =============  ============  =============
+Port                         Dir     Release 1.x    Flat, needed  Grade
+===========================  ======  =============  ============  =============
+``lane_*``                   in      550 ps         583.9 ps      590 ps
+``bcast_*``, ``stall``       in      450 ps         604.8 ps      610 ps
+``group_en``, ``rst_core``   in      450 ps         637.0 ps      640 ps
+``drain_*``, ``drop_pulse``  out     450 ps         667.6 ps      670 ps
+``scan_in``, ``scan_out``    in/out  40%            657.7 ps      40%
+===========================  ======  =============  ============  =============
+
+The drain outputs need the most, because the top's paths from the far
+tiles into the spine's adder tree take 668 ps of the cycle. The scan
+inputs keep 40%: with 80% (666 ps) the routed tile had no setup slack left
+for the hold cells that its scan inputs need against the zero minimum, and
+missed hold by 6.9 ps at FF. The top meets the scan inputs' setup through
+the tile's timing views instead. The derivation
+is repeated on the grade's own flat timing (``make g1200-tile-budgets``).
+Each level closes with margin over the flat gap. The tile is repaired to
+20 ps of setup slack at SS, over the 11.7 ps by which release 1.0's flat
+timing read worse than the tile alone.
+
+11.3 Clock arrival
+------------------
+
+The cluster balances its neighbouring registers to the block's mean clock
+arrival at the top's registers, and every port budget counts from there.
+The grade keeps that mean within 10 ps of release 1.x's, 438.8 ps at SS
+and 269.9 ps at FF. The flat clock report gives the mean over the top's
+own flops, midway between early and late, and ``make
+g1200-clock-insertion`` fails outside the window.

@@ -250,7 +250,7 @@ g1200-measure: $(G1200_MEASURE_REPORTS)
 	scripts/endpoint_classes.py --check hold $(G1200_MEASURE)/tile_func_fast.end \
 	    $(G1200_MEASURE)/top_func_fast.end $(G1200_MEASURE)/flat/func_fast.end
 	scripts/tile_budgets.py --tile $(G1200_MEASURE)/tile_func_slow.ports \
-	    --flat $(G1200_MEASURE)/flat/func_slow.budgets --budget lanes=550 --budget spine_inputs=450 \
+	    --flat $(G1200_MEASURE)/flat/func_slow.budgets --budget lanes=550 --budget broadcast=450 --budget controls=450 \
 	    --budget spine_outputs=450 --budget scan_inputs=333.2 --budget scan_outputs=333.2
 
 # ============================================================================
@@ -308,5 +308,24 @@ g1200-clock-insertion: $(G1200_STAMP)
 # The grade's tile budgets against its own flat timing
 g1200-tile-budgets: $(G_TILE_REPORTS)/route_func_slow.rpt g1200-flat-timing
 	scripts/tile_budgets.py --tile $(G_TILE_REPORTS)/route_func_slow.ports \
-	    --flat build/flat_g1200/func_slow.budgets --budget lanes=590 --budget spine_inputs=640 \
-	    --budget spine_outputs=670 --budget scan_inputs=666.4 --budget scan_outputs=333.2
+	    --flat build/flat_g1200/func_slow.budgets --budget lanes=590 --budget broadcast=610 --budget controls=640 \
+	    --budget spine_outputs=670 --budget scan_inputs=333.2 --budget scan_outputs=333.2
+
+# ----------------------------------------------------------------------------
+# Sign-off runs of the grade
+# ----------------------------------------------------------------------------
+
+G_TILE_SIGNOFF_OUT ?= build/signoff/vre_tile_g1200_full
+G_TOP_SIGNOFF_OUT  ?= build/signoff/vre_top_g1200_full
+
+.PHONY: g1200-tile-signoff g1200-top-signoff
+
+g1200-tile-signoff: $(G_TILE_RESULTS)/6_final.gds
+	signoff run signoff/vre_tile_g1200.toml -j $(NUM_CORES) --out $(G_TILE_SIGNOFF_OUT)
+	$(call signoff_verdict,$(G_TILE_SIGNOFF_OUT))
+
+# The top's run reads the tile's whole run as its macro's report.
+g1200-top-signoff: $(G1200_STAMP)
+	$(MAKE) --no-print-directory $(G_TOP_ARGS) top-gds
+	signoff run signoff/vre_top_g1200.toml -j $(NUM_CORES) --out $(G_TOP_SIGNOFF_OUT)
+	$(call signoff_verdict,$(G_TOP_SIGNOFF_OUT))

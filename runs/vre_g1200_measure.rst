@@ -123,7 +123,8 @@ slack at its worst port, less the flat slack there::
 
     Group            Used Port                Tile    Flat  Needed  Worst tile
     lanes             550 lane_force[41]     107.1    73.2   583.9  g_lane[14].u_tile
-    spine_inputs      450 rst_core           206.0    19.0   637.0  g_lane[9].u_tile
+    broadcast         450 bcast_pos[35]      203.6    48.8   604.8  g_lane[6].u_tile
+    controls          450 rst_core           206.0    19.0   637.0  g_lane[9].u_tile
     spine_outputs     450 drain_data[18]     225.8     8.2   667.6  g_lane[12].u_tile
     scan_inputs       333 scan_in[0]         321.7    -2.8   657.7  g_lane[0].u_tile
     scan_outputs      333 none timed
@@ -133,10 +134,11 @@ Release 1.x's tile budgets were short at every group, and flat timing at
 difference. The drain outputs need the most: the top's paths from the far
 tiles into the spine's adder tree take 668 ps of the tile's period, against
 450 ps in its SDC. The grade's tile SDC therefore states 590 ps for the
-lanes, 640 ps for the spine inputs, 670 ps for the drain outputs and 80%
-of the period for the scan inputs. These come from release 1.1's top. The
-grade's top is placed afresh, so the derivation is repeated on the grade's
-own flat timing.
+lanes, 610 ps for the broadcast and the stall, 640 ps for the group enables
+and the reset, and 670 ps for the drain outputs. The scan ports keep 40% of
+the period (``runs/vre_tile_g1200.rst``, trial 3). These come from release
+1.1's top. The grade's top is placed afresh, so the derivation is repeated
+on the grade's own flat timing.
 
 5. What was not measured
 ========================

@@ -15,7 +15,8 @@ READ, BROKEN = 0, 2
 # The tile SDC's port groups, in its order
 GROUPS = (
     ("lanes", ("lane_*",)),
-    ("spine_inputs", ("bcast_*", "stall", "group_en*", "rst_core")),
+    ("broadcast", ("bcast_*", "stall")),
+    ("controls", ("group_en*", "rst_core")),
     ("spine_outputs", ("drain_*", "drop_pulse")),
     ("scan_inputs", ("scan_in*",)),
     ("scan_outputs", ("scan_out*",)),

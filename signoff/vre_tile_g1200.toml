@@ -79,18 +79,22 @@ name     = "lane_*"
 input_ns = [0.0, 0.590]
 
 [[timing.port]]
-name     = ["bcast_*", "stall", "group_en*", "rst_core"]
+name     = ["bcast_*", "stall"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name     = ["group_en*", "rst_core"]
 input_ns = [0.0, 0.640]
 
 [[timing.port]]
 name      = ["drain_*", "drop_pulse"]
 output_ns = [0.0, 0.670]
 
-# Scan inputs keep 80% of the period for the route from the top's test pins
-# and scan outputs 40% for the route back, at 833 ps and at 10 ns alike.
+# The scan ports keep 40% of the period each way for the route to the top's
+# test pins, at 833 ps and at 10 ns alike.
 [[timing.port]]
 name      = "scan_in*"
-input_pct = [0.0, 80.0]
+input_pct = [0.0, 40.0]
 
 [[timing.port]]
 name       = "scan_out*"
