@@ -329,3 +329,26 @@ g1200-top-signoff: $(G1200_STAMP)
 	$(MAKE) --no-print-directory $(G_TOP_ARGS) top-gds
 	signoff run signoff/vre_top_g1200.toml -j $(NUM_CORES) --out $(G_TOP_SIGNOFF_OUT)
 	$(call signoff_verdict,$(G_TOP_SIGNOFF_OUT))
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+runs/vre_tile_g1200_route.png: $(G_TILE_RESULTS)/6_final.odb flow/common/picture.tcl
+	PICTURE_ODB=$< PICTURE_WIDTH=800 PICTURE_FILE=$(G_TILE_WORK)/route_picture.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/picture.tcl
+	convert $(G_TILE_WORK)/route_picture.png -colors 16 $@
+
+G_TOP_PICTURE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/vre_top_g1200/config.mk WORK_HOME=$(G_TOP_WORK) \
+                TOP_DESIGN_JSON=$(CURDIR)/g1200/design.json TILE_VIEWS=$(G_TOP_WORK)/tile \
+                NUM_CORES=$(TOP_CORES) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/picture.tcl
+
+runs/vre_top_g1200_route.png: $(G_TOP_RESULTS)/6_final.odb flow/vre_top/picture.tcl
+	$(G_TOP_PICTURE) RUN_LOG_NAME_STEM=picture_route PICTURE_ODB=$< PICTURE_WIDTH=800 \
+	    PICTURE_FILE=$(G_TOP_WORK)/route_picture.png PICTURE_HIDDEN='M1 V1 M8 V8 M9'
+	convert $(G_TOP_WORK)/route_picture.png -colors 16 $@
+
+.PHONY: g1200-pictures
+
+g1200-pictures: runs/vre_tile_g1200_route.png runs/vre_top_g1200_route.png

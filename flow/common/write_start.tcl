@@ -3,9 +3,9 @@
 # ============================================================================
 
 # The 1.2 GHz grade keeps release 1.x's outline, pins and pin order. This
-# writes them from the release's final database, without its cells, wires
-# or grid, so that the grade can start from them without that release
-# being rebuilt.
+# writes them from the release's final database, with its taps and tiles
+# but without its other cells, wires or grid, so that the grade can start
+# from them without that release being rebuilt.
 set source $::env(START_ODB)
 set output $::env(START_DEF)
 read_db $source
@@ -96,8 +96,16 @@ close $handle
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+# The well taps and the hardened tiles stay: they are placed with the
+# floorplan, and the start of a frozen check must hold some cell.
+set kept 0
 foreach inst [$block getInsts] {
+  set master [$inst getMaster]
   $inst setDoNotTouch 0
+  if {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]} {
+    incr kept
+    continue
+  }
   odb::dbInst_destroy $inst
 }
 foreach net [$block getNets] {
@@ -136,11 +144,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
-puts [format "write_start: %s, die %.3f x %.3f um, core %.3f %.3f %.3f %.3f um, %d rows, %d pins" \
+puts [format "write_start: %s, die %.3f x %.3f um, core %.3f %.3f %.3f %.3f um, %d rows, %d pins, %d taps and tiles" \
   [$block getName] [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
   [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
   [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}] \
-  [llength [$block getRows]] $pins]
+  [llength [$block getRows]] $pins $kept]
 write_def $output
 
 # The DEF says where it came from, since it is committed.
