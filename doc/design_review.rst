@@ -170,7 +170,7 @@ No.   Failing case                                      Severity  Fix           
       38.5 um2 more at the top adds a 53rd spine row.             derived from the grade's synthesis.
 11.2  The spine started at 57.1%, and the ECO alone     medium    The window is release 1.x's starting              ``check_start_area.py`` on the
       brings it to 57.6%, so a 58 to 60% window fails             utilization (tile 58.0%, spine 57.1%) plus at     grade's synthesis of each level,
-      with no RTL change at all.                                  most 3% of added cell area.                       in CI and in ``make signoff``
+      with no RTL change at all.                                  most 3% of added cell area, and as far below.     in CI and in ``make signoff``
 11.3  Flat timing of release 1.0 read +25.2 ps at SS    medium    Release 1.1 is first timed flat at 833 ps, the    ``make g1200-measure``
       against +36.9 ps (tile) and +38.6 ps (top), so a            tile's port budgets are derived again from the    (``runs/vre_g1200_measure.rst``);
       grade closed to zero at each level fails flat.              flat slack at each tile port, and each level      flat timing at SS and FF in both

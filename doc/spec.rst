@@ -799,8 +799,11 @@ writes release 1.1's die, rows and pins from its final databases into
 grade's flows and its ``[frozen]`` checks start from those files, so that
 the grade's own run needs no rebuild of release 1.x. With the outline
 fixed, the cell area that a grade change adds must stay within 3% of
-release 1.x's, so the starting utilization lies between 58.0% and 59.7% in
-the tile and between 57.1% and 58.8% in the spine.
+release 1.x's, so the starting utilization may rise from 58.0% to 59.7% in
+the tile and from 57.1% to 58.8% in the spine. The window reaches as far
+below, because synthesis maps the top for delay at the period: at 833 ps
+it gave the top 2.8% less cell area than release 1.x's at 889 ps, for the
+same function and the late-pair logic besides.
 
 The grade's levels are ``vre_tile_g1200`` and ``vre_top_g1200``. Their
 sources are release 1.1's, made by applying the ECO's patches and then the

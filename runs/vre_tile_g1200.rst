@@ -75,4 +75,58 @@ The trials are listed with the tool's lines and the change that followed.
    through the tile's timing views.
 
 4. Budgets of lanes 590, broadcast and stall 610, group enables and reset
-   640, drain outputs 670 ps, scan ports 40%.
+   640, drain outputs 670 ps, scan ports 40%. Repair at global routing
+   ended at +7.7 ps on ``t0_axis[2].gate.icg_leaf1/ENA``, and the routed
+   tile met every check of the stage reports::
+
+       func SS   setup_wns_ps=13.6   hold_wns_ps=30.7
+       func FF   setup_wns_ps=71.0   hold_wns_ps=5.3
+       shift SS  setup_wns_ps=5763.4 hold_wns_ps=38.7
+       shift FF  setup_wns_ps=5870.4 hold_wns_ps=11.8
+
+   This is trial 4's layout, the grade tile's run 1.
+
+3. Run 1
+========
+
+Sign-off's whole run on run 1 (``make g1200-tile-signoff``, 4 threads)
+passed 27 checks and failed two. ``frozen`` stopped with ``start.v holds
+no cell in vre_tile``, because the start DEF held only the die, rows and
+pins. ``flow/common/write_start.tcl`` now keeps release 1.x's well taps
+(and at the top its tiles), which the floorplan places, and with that
+start the check passed: pins, pin order and outline are release 1.x's.
+``record`` failed because ``runs/signoff.csv`` had no row for the grade,
+which a run with ``--record`` writes.
+
+The figures of run 1, from sign-off's whole run, are listed below.
+
+=====================================  ====================  ========================
+Figure                                 Release 1.x (run 5)   Grade, run 1
+=====================================  ====================  ========================
+Setup WNS, func, SS                    +36.9 ps at 889 ps    +10.0 ps at 833 ps
+Hold WNS, FF                           +9.6 ps               +3.4 ps
+Worst setup path                       drain flag to a       ``drop_pulse`` flop to
+                                       word gate             its port (670 ps budget)
+Worst hold path                        single flop hops      ``rst_core`` to its
+                                                             register (zero minimum)
+Cell area                              2,901.0 um2           2,903.5 um2
+SLVT share (own check)                 20.11%                20.17%
+Gated flops (own check)                99.07%                99.07%
+Static IR drop                         0.16%                 0.18%
+Power at TT, workload                  5.83 mW at 889 ps     5.77 mW at 833 ps
+Clock latency, skew at SS              not listed            175.7 ps, 25.9 ps
+Die area                               4,728.63 um2          4,728.63 um2
+Scan chains (own shift check)          590 to 591 flops      590 to 591, all shift
+=====================================  ====================  ========================
+
+No RTL change was needed. The drain flag's path to the word gates, which
+the plan expected to need a copy of the flag for each accumulator group,
+closed by sizing and by SLVT cells, and the SLVT share rose by 0.06
+points. A patch with four copies of the flag, one per group, was written
+and passed release 1.1's testbench (design 14 of 14, bench 15 of 15) but
+was not applied, since no placed or routed report called for it.
+
+The hold margin at FF is thin on the inputs from the spine's registers
+(``rst_core``, ``group_en``), which the tile times against a zero minimum.
+In flat timing those inputs arrive through the top's wires and registers,
+so the flat figures of the grade's top are the judge of them.

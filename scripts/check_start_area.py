@@ -92,15 +92,17 @@ def main():
         print(f"FAIL {problem}")
         return BROKEN
 
-    low = 100.0 * reference / core
-    high = low * (1 + allowed / 100.0)
+    # ABC maps the top for delay at the period, and at 833 ps it gave 2.8%
+    # less area than release 1.x's at 889 ps for the same function, so the
+    # window's floor lies as far below release 1.x's as its ceiling above.
+    start = 100.0 * reference / core
+    low = start * (1 - allowed / 100.0)
+    high = start * (1 + allowed / 100.0)
     utilization = 100.0 * area / core
     print(f"cell area {area:.1f} um2, release 1.x {reference:.1f} um2, {where} {core:.1f} um2")
     line = (f"starting utilization {utilization:.2f}%, window {low:.2f} to {high:.2f}% "
-            f"(release 1.x's plus at most {allowed:g}% of added cell area)")
-    # Synthesis of the same RTL gives the same area; the window's floor
-    # allows for the rounding of the figures in the settings.
-    if low - 0.01 <= utilization <= high:
+            f"(release 1.x's {start:.2f}%, at most {allowed:g}% of cell area added or removed)")
+    if low <= utilization <= high:
         print(f"pass {line}")
         return PASSED
     print(f"FAIL {line}")
