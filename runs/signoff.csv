@@ -16,6 +16,23 @@ vre_tile,setup_slack_ns,0.036939
 vre_tile,synth_cells,19319
 vre_tile,timed_endpoints,10058
 vre_tile,wire_length_um,88775.8
+vre_tile_g1200,bench_cycles,1170
+vre_tile_g1200,bench_lanes,16
+vre_tile_g1200,bench_pairs_per_cycle,16
+vre_tile_g1200,bench_stall_release_cycles,2
+vre_tile_g1200,bench_stall_to_freeze_cycles,2
+vre_tile_g1200,cell_area_um2,2903.5
+vre_tile_g1200,core_area_um2,4661.42
+vre_tile_g1200,die_area_um2,4728.63
+vre_tile_g1200,excepted_endpoints,0
+vre_tile_g1200,exceptions,4
+vre_tile_g1200,hold_slack_ns,0.003365
+vre_tile_g1200,period_ns,0.833
+vre_tile_g1200,power_mw,5.76736
+vre_tile_g1200,setup_slack_ns,0.010019
+vre_tile_g1200,synth_cells,19319
+vre_tile_g1200,timed_endpoints,10040
+vre_tile_g1200,wire_length_um,88568.3
 vre_top,bench_cycles,1170
 vre_top,bench_lanes,16
 vre_top,bench_pairs_per_cycle,16
