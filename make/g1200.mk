@@ -103,11 +103,11 @@ $(G_TILE_STAMPS)/timing_report.sha256: flow/common/report_timing.tcl constraints
 $(G_TILE_RESULTS)/1_synth.odb: $(G_TILE_STAMPS)/synth.sha256
 	$(G_TILE_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 
-# The outline is release 1.x's, not one derived from this synthesis.
-$(G_TILE_WORK)/outline.mk: g1200/start/vre_tile.mk $(G_TILE_RESULTS)/1_synth.odb
-	cp $< $@
-
-$(G_TILE_RESULTS)/2_floorplan.odb: $(G_TILE_WORK)/outline.mk $(G_TILE_STAMPS)/floorplan.sha256
+# The outline is release 1.x's, not one derived from this synthesis. It is
+# copied by the floorplan stage, whose stamp holds its checksum, so that a
+# start file written again with the same content reruns nothing.
+$(G_TILE_RESULTS)/2_floorplan.odb: $(G_TILE_RESULTS)/1_synth.odb $(G_TILE_STAMPS)/floorplan.sha256
+	cp g1200/start/vre_tile.mk $(G_TILE_WORK)/outline.mk
 	$(G_TILE_FLOW) do-floorplan
 
 $(G_TILE_RESULTS)/3_3_place_gp.odb: $(G_TILE_RESULTS)/2_floorplan.odb $(G_TILE_STAMPS)/place.sha256
@@ -262,10 +262,14 @@ g1200-measure: $(G1200_MEASURE_REPORTS)
 # its own. Its tile is the grade's tile.
 G_TOP_WORK    = $(CURDIR)/build/vre_top_g1200
 G_TOP_RESULTS = $(G_TOP_WORK)/results/asap7/vre_top/base
+# The top's GDS merges the grade's tile, in place of release 1.x's that the
+# top's route settings name. As a command-line variable it reaches the
+# flow's own make too.
 G_TOP_ARGS    = TOP_CONFIG=$(CURDIR)/flow/vre_top_g1200/config.mk TOP_WORK=$(G_TOP_WORK) \
                 TOP_JSON=$(CURDIR)/g1200/design.json TOP_SDC_STEM=constraints/vre_top_g1200 \
                 TILE_DATABASE_DIR=$(G_TILE_RESULTS) TILE_VIEWS=$(G_TOP_WORK)/tile \
-                TILE_VIEW_SDC=$(CURDIR)/flow/vre_top_g1200/tile_views.sdc
+                TILE_VIEW_SDC=$(CURDIR)/flow/vre_top_g1200/tile_views.sdc \
+                ADDITIONAL_GDS=$(G_TILE_RESULTS)/6_final.gds
 
 G_TOP_STAGES = views synth floorplan gpl place cts grt route final gds report clock timing clean
 

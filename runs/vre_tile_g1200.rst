@@ -96,7 +96,10 @@ pins. ``flow/common/write_start.tcl`` now keeps release 1.x's well taps
 (and at the top its tiles), which the floorplan places, and with that
 start the check passed: pins, pin order and outline are release 1.x's.
 ``record`` failed because ``runs/signoff.csv`` had no row for the grade,
-which a run with ``--record`` writes.
+which a run with ``--record`` writes. The whole run on the same layout
+with the new start and ``--record`` ended::
+
+    SIGNOFF PASS vre_tile_g1200: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 The figures of run 1, from sign-off's whole run, are listed below.
 

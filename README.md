@@ -16,7 +16,9 @@ The current release is 1.1 (section Release 1.1 below): release 1.0's tile
 and top with the late-pair status added to the top as an ECO, built and
 signed off by its release run, ECO run 2, from commit `486e4ed`. The
 results table that follows is that of release 1.0, whose figures release
-1.1 keeps except where its own table says otherwise.
+1.1 keeps except where its own table says otherwise. A 1.2 GHz grade
+(833 ps), to become release 2.0, is being implemented and is not signed
+off yet (section 1.2 GHz grade below).
 
 ## Results
 
@@ -168,6 +170,45 @@ Open at release 1.1, and stated so:
   section 8.2), but they are not among the project's checks.
 - Everything listed open for release 1.0 above stays open.
 
+## 1.2 GHz grade (release 2.0, in progress)
+
+The grade implements release 1.1's function at 833 ps (1.2 GHz, 19.2 G
+pairs/s) at both levels, as a drop-in for release 1.x: the same outlines,
+pins, pin order and port budgets in picoseconds, and the mean clock
+arrival at the top's registers within 10 ps of release 1.x's (block
+specification, section 11; design review, section 5). Its levels are
+`vre_tile_g1200` and `vre_top_g1200`, built from release 1.1's sources
+with the grade's patches in `g1200/` (none so far), on a floorplan read
+from release 1.x's layout (`g1200/start`, written by
+`flow/common/write_start.tcl`). It is not signed off and not released.
+
+Done so far, each with its record:
+
+- Release 1.1 timed at 833 ps, each level and flat
+  (`runs/vre_g1200_measure.rst`): flat setup -30.8 ps at SS over 463
+  endpoints, every class of the plan's table failing as predicted, and the
+  tile's port budgets derived again from the flat slack at each tile port.
+- The grade's tile (`runs/vre_tile_g1200.rst`, run 1): **SIGNOFF PASS**,
+  28 passed, in its whole run with `--record`, setup +10.0 ps at SS and
+  hold +3.4 ps at FF, pins, pin order and outline those of release 1.x, no
+  RTL change (the drain flag's path closed by sizing and SLVT, 20.17% of
+  cells).
+
+TOP_STATUS
+
+Open, and stated so:
+
+- The grade's top is not signed off (above), and flat timing, insertion,
+  skew and the mean arrival are not yet judged on the grade's layouts.
+- The tile's hold margin at FF is 3.4 ps, on inputs from the spine's
+  registers that the tile times against a zero minimum.
+- `make signoff` does not yet build or judge the grade, the release run of
+  release 2.0 has not been made, the grade's hand-off views are not
+  written, and the `--release` bars have not been run on either grade
+  level.
+- `signoff/pending` is empty: no grade item is listed in it, because no
+  whole run of the grade has failed a check that the project keeps.
+
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command;
@@ -212,7 +253,14 @@ synthesized netlists of the top and of the ECO's patched RTL. It prints
 | `make worst-paths` | the three worst setup paths at SS and hold paths at FF of each level's whole run, functional mode |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of release 1.1 (ECO top, tile of release 1.0), with a manifest |
 | `make handoff-1.0` | the same views of release 1.0, in `build/handoff_1.0` |
-| `make signoff` | all of the above from a clean checkout, both releases; fails unless every judging step passes |
+| `make g1200-measure` | release 1.1's tile and ECO top timed at 833 ps, each level and flat, with the failing endpoints by class and the tile budgets that flat timing needs |
+| `make g1200-source` | the grade's sources in `build/g1200/source`: release 1.1's patched copy with the patches in `g1200/` |
+| `make g1200-tile-final`, `make g1200-tile-signoff` | the grade's tile from RTL to GDS in `build/vre_tile_g1200`, on release 1.x's outline and pins, and its whole sign-off run |
+| `make g1200-top-views`, `make g1200-top-gds`, `make g1200-top-signoff` | the grade tile's views, the grade's top to GDS in `build/vre_top_g1200`, and its whole sign-off run |
+| `make g1200-flat-timing`, `make g1200-clock-insertion` | flat timing of both grade levels, and insertion, skew and the mean arrival against release 1.x's |
+| `make g1200-tile-start-area`, `make g1200-top-start-area`, `make g1200-tile-budgets` | the grade's starting utilization against release 1.x's, and its tile budgets against its own flat timing |
+| `make g1200-start` | the start files in `g1200/start` (release 1.x's die, rows, taps, tiles and pins), written again from release 1.1's final databases |
+| `make signoff` | all of release 1.0's and 1.1's builds and checks from a clean checkout; fails unless every judging step passes (the grade is not yet in it) |
 | `make four-state` | the Icarus check that no control output is unknown after reset |
 | `make unit-bench` | the unit testbench of the status registers |
 | `make top-bumps` | the micro-bump feed points of the top's sign-off, from its floorplan database |
