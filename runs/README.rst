@@ -37,6 +37,9 @@ vre_top_route 9        GDS, sign-off   +38.6     0         +19.4      0         
 vre_top_route 10       GDS, release    +38.6     0         +19.4      0         0              3,289.7
 vre_top_eco 1          ECO, sign-off   +5.9      0         +19.4      0         0              3,312.6
 vre_top_eco 2          ECO, release    +5.9      0         +19.4      0         0              3,312.6
+g1200 measure          timing only     -30.8     -5,166.7  +9.7       not run   not run        not read
+vre_tile_g1200 1       GDS             +10.0     0         +3.4       0         0              2,903.5
+vre_top_g1200 1        GDS             +17.4     0         +16.0      0         0              not read
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -78,3 +81,7 @@ with the files of tile run 5 and top run 10, and the ECO with those of ECO
 run 1, passed every whole sign-off run and own check of both releases and
 the hand-off checks of both, and passed the release bars on the tile and
 on the ECO top (``vre_top_eco.rst``, section 9).
+
+The grade's rows are at 833 ps: ``g1200 measure`` is release 1.1 timed
+flat at that period (``vre_g1200_measure.rst``), and the grade's tile and
+top runs are in ``vre_tile_g1200.rst`` and ``vre_top_g1200.rst``.

@@ -194,20 +194,35 @@ Done so far, each with its record:
   RTL change (the drain flag's path closed by sizing and SLVT, 20.17% of
   cells).
 
-TOP_STATUS
+- The grade's top (`runs/vre_top_g1200.rst`, run 1), placed and routed
+  afresh on release 1.x's floorplan: **SIGNOFF PASS**, 30 passed, in its
+  whole run with `--record`, setup +17.4 ps at SS and hold +16.0 ps at FF,
+  throughput 19.208 G pairs/s, power 96.46 mW, pins, pin order and
+  outline those of release 1.x.
+- Flat timing of both grade levels at 833 ps passes in both modes at SS
+  and FF (func +7.8 / +168.6 ps setup, +30.7 / +7.7 ps hold; shift
+  +322.2 / +517.7 ps setup, +30.7 / +7.7 ps hold); insertion 372.4 to
+  504.1 ps at SS and 231.1 to 307.7 ps at FF, skew across the tiles 39.1
+  and 28.9 ps (top run 1 of the grade).
 
 Open, and stated so:
 
-- The grade's top is not signed off (above), and flat timing, insertion,
-  skew and the mean arrival are not yet judged on the grade's layouts.
+- The mean clock arrival at the top's flops is 424.7 ps at SS, 14.1 ps
+  before release 1.x's 438.8 ps, outside the 10 ps window (261.4 ps at
+  FF, 8.5 ps early, passes). It stands in `signoff/pending`. A delay of
+  about 14 ps at the tree's root is the planned fix.
+- The grade's top and tile own checks not yet run on the grade: the scan
+  shift through the top's chains and the four-state check on the grade's
+  sources (the tile's chains shift; SLVT, gated share, spine and start
+  area pass).
 - The tile's hold margin at FF is 3.4 ps, on inputs from the spine's
   registers that the tile times against a zero minimum.
 - `make signoff` does not yet build or judge the grade, the release run of
   release 2.0 has not been made, the grade's hand-off views are not
   written, and the `--release` bars have not been run on either grade
   level.
-- `signoff/pending` is empty: no grade item is listed in it, because no
-  whole run of the grade has failed a check that the project keeps.
+- The CI dry run on a clean clone passed 36 of 36 steps but took 35
+  minutes beside a layout run, over the 20-minute aim.
 
 ## Tools
 
