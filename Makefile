@@ -330,7 +330,7 @@ $(TOP_STAMPS)/place.sha256: flow/vre_top/place.mk flow/vre_top/legalize.tcl FORC
 $(TOP_STAMPS)/cts.sha256: flow/vre_top/cts.mk flow/vre_top/pre_cts.tcl flow/vre_top/clock_trunk.tcl \
                           flow/vre_top/post_cts.tcl flow/vre_top/clock_arrivals.tcl \
                           flow/vre_top/scan_stitch.tcl flow/vre_top/wire_rc.tcl $(TOP_SDC) FORCE
-	$(call tile_stamp,DONT_USE_CELLS $(TOP_HOLD_DONT_USE))
+	$(call tile_stamp,DONT_USE_CELLS $(TOP_HOLD_DONT_USE)$(if $(TOP_CLOCK_MEAN_MIN), TOP_CLOCK_MEAN_MIN=$(TOP_CLOCK_MEAN_MIN)))
 
 $(TOP_STAMPS)/route.sha256: flow/vre_top/route.mk flow/vre_top/pre_grt.tcl \
                             flow/vre_top/legalize.tcl flow/vre_top/layer_rc.tcl FORCE

@@ -18,7 +18,8 @@ levels. Its tile gave every figure of tile run 5 again and its top every
 figure of top run 9, so the figures below name run 10. A figure of the
 tile's own sign-off is that of the tile's whole run in run 10. Release 1.1
 (section 8) is the top of release 1.0 with one ECO and the same tile, and
-section 8 gives the figures in which it differs.
+section 8 gives the figures in which it differs. Release 2.0 (section 9) is
+release 1.1's function at 1.2 GHz on the same outline and pins.
 
 1. Outline and pins
 ===================
@@ -335,14 +336,15 @@ by 333.9 ps at SS and hold by 19.4 ps at FF (run 10, sign-off).
 7. Views
 ========
 
-``make handoff`` writes the views of both levels into ``build/handoff``, one
-folder a level, with a manifest of their checksums. It writes each Liberty
-corner in a session of its own, with only that corner loaded, because a
-session with several corners gives the fast view the slow clock-to-output.
-It then checks that every file is present, that no view is older than its
-database and that the views of each level agree, and only then writes the
-manifest. On run 10 the check passed with 18 files. ``make signoff`` runs the
-same target last.
+``make handoff-1.0`` writes the views of both levels of release 1.0 into
+``build/handoff_1.0``, one folder a level, with a manifest of their
+checksums. It writes each Liberty corner in a session of its own, with only
+that corner loaded, because a session with several corners gives the fast
+view the slow clock-to-output. It then checks that every file is present,
+that no view is older than its database and that the views of each level
+agree, and only then writes the manifest. On run 10 the check passed with
+18 files. The later releases' targets (sections 8.3 and 9.4) use the same
+rules, and ``make signoff`` runs all three last.
 
 Every view of both levels is written from run 10's layouts. The tile's LEF
 and Liberty are the views on which run 10 built the top. The views are
@@ -466,12 +468,14 @@ of inverting scan flops. The other chains of section 6 are unchanged.
 8.3 Views
 ---------
 
-``make handoff`` writes the views of release 1.1 into ``build/handoff``:
-the top's views from the ECO's final database (flow variant ``eco``) and
-the tile's views of release 1.0, by the methods of section 7, with the
-same file names and Liberty library names as release 1.0. ``make
-handoff-1.0`` writes those of release 1.0 into ``build/handoff_1.0``. Both
-passed their check with 18 files in the release run.
+``make handoff-1.1`` writes the views of release 1.1 into
+``build/handoff_1.1``: the top's views from the ECO's final database (flow
+variant ``eco``) and the tile's views of release 1.0, by the methods of
+section 7, with the same file names and Liberty library names as release
+1.0. In the release run of release 1.1 the same views were written by
+``make handoff`` into ``build/handoff``, the target and folder that now hold
+release 2.0's. Both releases' views passed their check with 18 files in
+that run.
 
 Between the releases, the top's LEF is the same file, and its Liberty
 views have the same pins with the same kinds of arc and related pins at
@@ -484,8 +488,121 @@ so a cluster takes the views of one release as a whole, and the manifest of
 each names its files by checksum. These comparisons were read from the
 views of ECO run 1 and release 1.0, which are equal to the release run's.
 
-9. What was not checked
-=======================
+9. Release 2.0, the 1.2 GHz grade
+==================================
+
+Release 2.0 runs ``clk_core`` at 833 ps (1.2 GHz) with the function of
+release 1.1, for a cluster whose memory interface runs at 9.6 Gb/s. Both
+levels were built again from release 1.1's sources on release 1.x's
+floorplan (block specification, section 11): the grade's tile run 1 and
+top run 2 in the run records. Release 2.0 has not yet had its release run,
+so its figures are those of these development runs.
+
+9.1 What stays the same
+-----------------------
+
+The outline, the pins, their order and layers, the register map with
+``INFO`` revision 1 and the port budgets of section 4 in picoseconds are
+those of release 1.x (sign-off check ``frozen`` on both levels). The top's
+LEF is the same file as release 1.1's, so the grade drops into the same
+place in the cluster. The power feed of section 2 and the chains of
+section 6 are unchanged, except that the chains' lengths follow the new
+synthesis (590 to 591 flops in the tiles, 448 to 456 and 75 in the top).
+
+Only two budgets change with the period, since they are set as shares of
+it. ``scan_in`` and ``scan_out`` of chains 0 to 70 take 333.2 ps (40%) in
+the functional mode, and the wire from each reset pin to its
+synchronizer's first stage is bounded to 833 ps.
+
+9.2 Clock
+---------
+
+The cluster balances its registers to the mean arrival at the top's
+registers, as in section 3, and the grade keeps that arrival within 10 ps
+of release 1.x's, so the cluster's own tree needs no change. The figures
+are listed below, from the grade's top run 2 (sign-off ``clocks`` check
+for the mean and flat timing of both levels for the flops).
+
+=============================================  ==================  ==================
+Figure                                         SS (ps)             FF (ps)
+=============================================  ==================  ==================
+``clk_core``, mean at the top's registers      446.7               274.8
+Release 1.x's mean, for comparison             438.8               269.9
+``clk_core``, every flop of both levels        376.6 to 530.4      235.0 to 325.8
+``clk_core``, the top's own flops              398.6 to 530.4      244.7 to 325.8
+``clk_core``, the tiles' flops                 376.6 to 481.8      235.0 to 303.1
+``clk_core``, skew across the tiles' flops     45.6                32.2
+``clk_apb``, mean at the top's registers       163.9               89.4
+=============================================  ==================  ==================
+
+Sign-off holds every port register within 5% of the period of the mean,
+41.65 ps for ``clk_core`` at 833 ps, and the largest distance it reports
+is 25.9 ps.
+
+9.3 Power and IR drop
+---------------------
+
+Power and IR at 833 ps are listed below, at TT on the bench's ``workload``
+run, as in section 2.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.1         Release 2.0
+=====================================  ==================  ==================
+Whole block                            97.14 mW            96.46 mW
+One tile (its own sign-off)            5.83 mW             5.77 mW
+Top's clock tree                       not listed          1.43 mW
+Static IR drop, tile                   0.16%               0.18%
+Static IR drop, top, VDD               0.88%               0.87%
+Static IR drop, top, VSS               0.95%               0.94%
+=====================================  ==================  ==================
+
+The power figure is the energy of the whole ``workload`` run over its
+length (256.2 nJ over 2,656 ns at 833 ps, against 264.8 nJ over 2,726 ns at
+889 ps), and the run's 1,170 core cycles are a part of it, so the average
+does not scale with the clock. The top's own cells draw 4.18 mW against
+3.87 mW. A cluster that keeps the engine busy for a whole step draws more
+than this average.
+
+9.4 Views
+---------
+
+``make handoff`` writes the views of release 2.0 into ``build/handoff`` by
+the methods of section 7, with the same file and library names as release
+1.x, from the grade's tile run 1 and top run 2. On those layouts the check
+passed with 18 files. The Liberty views are timed at the same corners, with
+``clk_core`` at 833 ps in the views' SDC, and the mode SDCs give 833 ps in
+``func``. The tile's LEF differs from release 1.x's only in the west edge of
+nine obstruction rectangles (x = 0.139 um against 0.216 um), which are
+bloated from the cells placed. The SDCs take
+``u_result_buffer.g_entry[7].stored[33]`` as the reference register of the
+port delays, the register nearest the new mean arrival.
+
+9.5 What differs from release 1.1
+---------------------------------
+
+The figures that differ are listed below.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.1         Release 2.0
+=====================================  ==================  ==================
+``clk_core`` period in ``func``        889 ps              833 ps
+Throughput                             18.0 G pairs/s      19.2 G pairs/s
+Setup WNS, func, SS (sign-off)         +5.9 ps             +21.2 ps
+Hold WNS, FF (sign-off)                +19.4 ps            +12.5 ps
+Tile setup and hold WNS (sign-off)     +36.9, +9.6 ps      +10.0, +3.4 ps
+Flat timing, func SS, setup            +23.9 ps            +9.6 ps
+Flat timing, func FF, hold             +9.7 ps             +5.2 ps
+SLVT share, whole block                19.20%              19.28%
+Scan ports' functional budget          355.6 ps            333.2 ps
+=====================================  ==================  ==================
+
+The least flat hold margin is on ``stall`` into its port register, whose
+minimum input delay of 0 counts from the mean arrival. A driver of
+``stall`` that changes more than 5.2 ps ahead of the mean arrival at FF
+breaks it.
+
+10. What was not checked
+========================
 
 The following were not run or not checked, and are stated so:
 

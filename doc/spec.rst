@@ -865,3 +865,13 @@ The grade keeps that mean within 10 ps of release 1.x's, 438.8 ps at SS
 and 269.9 ps at FF. The flat clock report gives the mean over the top's
 own flops, midway between early and late, and ``make
 g1200-clock-insertion`` fails outside the window.
+
+Built as in release 1.x, with the top's flops balanced to the grade's
+tiles, the grade's tree landed 14.1 ps early (424.7 ps at SS in the grade's
+top run 1). The tree stage therefore puts
+delay buffers between the clock port and the trunk, which delay the tiles
+and the top's flops alike, until the placement estimate of the mean
+reaches 433.6 ps. That is 438.8 ps, plus the 4.1 ps by which the routed
+mean read below the estimate, less half of the 18.6 ps that one BUFx2 adds
+there. One buffer was needed, and the routed mean is 446.7 ps at SS and
+274.8 ps at FF.

@@ -269,7 +269,18 @@ G_TOP_ARGS    = TOP_CONFIG=$(CURDIR)/flow/vre_top_g1200/config.mk TOP_WORK=$(G_T
                 TOP_JSON=$(CURDIR)/g1200/design.json TOP_SDC_STEM=constraints/vre_top_g1200 \
                 TILE_DATABASE_DIR=$(G_TILE_RESULTS) TILE_VIEWS=$(G_TOP_WORK)/tile \
                 TILE_VIEW_SDC=$(CURDIR)/flow/vre_top_g1200/tile_views.sdc \
-                ADDITIONAL_GDS=$(G_TILE_RESULTS)/6_final.gds
+                ADDITIONAL_GDS=$(G_TILE_RESULTS)/6_final.gds \
+                TOP_CLOCK_MEAN_MIN=$(G1200_CLOCK_MEAN_MIN)
+
+# The grade keeps release 1.x's mean clock arrival at the top's flops,
+# 438.8 ps at SS (G1200_MEAN_REFERENCE below), within 10 ps. Balanced to the
+# grade's tile, whose tree is shorter, run 1's routed mean read 424.7 ps,
+# 4.1 ps below its placement estimate of 428.8 ps. The tree therefore takes
+# delay buffers ahead of its trunk (flow/vre_top/post_cts.tcl) until the
+# estimate reaches 438.8 + 4.1 ps less half the 18.6 ps that one BUFx2 adds
+# there at SS (measured on run 1's tree), so that the routed mean lands
+# within half a buffer of the reference.
+G1200_CLOCK_MEAN_MIN = 433.6
 
 G_TOP_STAGES = views synth floorplan gpl place cts grt route final gds report clock timing clean
 
@@ -314,6 +325,37 @@ g1200-tile-budgets: $(G_TILE_REPORTS)/route_func_slow.rpt g1200-flat-timing
 	scripts/tile_budgets.py --tile $(G_TILE_REPORTS)/route_func_slow.ports \
 	    --flat build/flat_g1200/func_slow.budgets --budget lanes=590 --budget broadcast=610 --budget controls=640 \
 	    --budget spine_outputs=670 --budget scan_inputs=333.2 --budget scan_outputs=333.2
+
+# ----------------------------------------------------------------------------
+# Own checks of the grade's layouts
+# ----------------------------------------------------------------------------
+
+.PHONY: g1200-tile-slvt g1200-tile-gated g1200-tile-scan-shift g1200-tile-checks
+.PHONY: g1200-top-checks g1200-four-state
+
+g1200-tile-slvt: $(G_TILE_RESULTS)/6_final.odb
+	python3 scripts/check_slvt_share.py $<
+
+g1200-tile-gated: $(G_TILE_RESULTS)/6_final.odb
+	python3 scripts/check_gated_share.py $(G_TILE_RESULTS)/6_final.v
+
+g1200-tile-scan-shift: $(G_TILE_RESULTS)/6_final.odb
+	SCAN_SHIFT_WORK=build/checks/scan_shift_vre_tile_g1200 \
+	    scripts/scan_shift.sh $(G_TILE_REPORTS)/scan_chains.rpt $(G_TILE_RESULTS)/6_final.v
+
+g1200-tile-checks: g1200-tile-slvt g1200-tile-gated g1200-tile-scan-shift
+
+# The top's checks read the grade's databases by path. The top's own
+# database has no rule in that make, so the checks never rebuild it.
+g1200-top-checks: $(G_TILE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory top-checks \
+	    CHECK_TOP_ODB=$(G_TOP_RESULTS)/6_final.odb CHECK_TOP_NETLIST=$(G_TOP_RESULTS)/6_final.v \
+	    CHECK_TOP_CHAINS=$(G_TOP_WORK)/reports/asap7/vre_top/base/scan_chains.rpt \
+	    CHECK_TILE_ODB=$(G_TILE_RESULTS)/6_final.odb CHECK_TILE_NETLIST=$(G_TILE_RESULTS)/6_final.v \
+	    CHECK_TILE_CHAINS=$(G_TILE_REPORTS)/scan_chains.rpt CHECK_SCAN_WORK=build/checks/scan_shift_vre_top_g1200
+
+g1200-four-state: $(G1200_STAMP)
+	scripts/four_state.sh --source $(G1200_SOURCE)
 
 # ----------------------------------------------------------------------------
 # Sign-off runs of the grade

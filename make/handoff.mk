@@ -6,7 +6,10 @@
 # Hand-off views
 # ============================================================================
 
-HANDOFF_DIR ?= $(CURDIR)/build/handoff
+# The default views are release 1.1's (the ECO top with release 1.0's tile).
+# handoff writes release 2.0's, those of the 1.2 GHz grade, with the same
+# rules and the grade's databases, constraints and tile views.
+HANDOFF_DIR ?= $(CURDIR)/build/handoff_1.1
 HANDOFF_TILE = $(HANDOFF_DIR)/vre_tile
 HANDOFF_TOP  = $(HANDOFF_DIR)/vre_top
 
@@ -23,12 +26,13 @@ HANDOFF_TILE_GDS     ?= $(TILE_RESULTS)/6_final.gds
 HANDOFF_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
 HANDOFF_TILE_SPEF    ?= $(TILE_RESULTS)/6_final.spef
 
-# Release 1.1 is the ECO top with the tile of release 1.0. The views of
-# release 1.0 are written by handoff-1.0 into a folder of their own.
 HANDOFF_TOP_ODB      ?= $(ECO_RESULTS)/6_final.odb
 HANDOFF_TOP_GDS      ?= $(ECO_RESULTS)/6_final.gds
 HANDOFF_TOP_NETLIST  ?= $(ECO_RESULTS)/6_final.v
 HANDOFF_TOP_SPEF     ?= $(ECO_RESULTS)/6_final.spef
+
+HANDOFF_TILE_SDC_STEM ?= constraints/vre_tile
+HANDOFF_TOP_VIEW_SDC  ?= $(CURDIR)/flow/vre_top/top_views.sdc
 
 # The final report writes the netlist and the SPEF beside the database.
 $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.odb ;
@@ -79,14 +83,14 @@ $(HANDOFF_TOP)/vre_top.spef: $(HANDOFF_TOP_SPEF)
 HANDOFF_TOP_RUN = $(TOP_FLOW) WORK_HOME=$(HANDOFF_WORK) run \
                   RUN_SCRIPT=$(CURDIR)/flow/vre_top/top_views.tcl \
                   VIEW_ODB=$(HANDOFF_TOP_ODB) VIEW_SPEF=$(HANDOFF_TOP_SPEF) \
-                  VIEW_SDC=$(CURDIR)/flow/vre_top/top_views.sdc
+                  VIEW_SDC=$(HANDOFF_TOP_VIEW_SDC)
 
 # A SPEF node that the timer cannot place (STA-1652) leaves its net without
 # parasitics, so a session that reports one fails.
 HANDOFF_TOP_LOGS = $(HANDOFF_WORK)/logs/asap7/vre_top/base
 
 HANDOFF_TOP_VIEW_INPUTS = $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_SPEF) $(TILE_VIEW_FILES) \
-                          flow/vre_top/top_views.tcl flow/vre_top/top_views.sdc
+                          flow/vre_top/top_views.tcl $(HANDOFF_TOP_VIEW_SDC)
 
 $(HANDOFF_TOP)/vre_top_ss.lib $(HANDOFF_TOP)/vre_top.lef &: $(HANDOFF_TOP_VIEW_INPUTS)
 	mkdir -p $(@D)
@@ -120,21 +124,21 @@ $(HANDOFF_TOP)/vre_top_ff.lib: $(HANDOFF_TOP_VIEW_INPUTS)
 # delays then carry the reference pin chosen at the mean clock arrival.
 HANDOFF_SDC_RUN = WORK_HOME=$(HANDOFF_WORK) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/mode_sdc.tcl
 
-$(HANDOFF_TILE)/vre_tile_%.sdc: $(HANDOFF_TILE_ODB) $(HANDOFF_TILE_SPEF) constraints/vre_tile_%.sdc \
-                                constraints/vre_tile_common.sdc /opt/signoff/sdc.tcl flow/vre_top/mode_sdc.tcl
+$(HANDOFF_TILE)/vre_tile_%.sdc: $(HANDOFF_TILE_ODB) $(HANDOFF_TILE_SPEF) $(HANDOFF_TILE_SDC_STEM)_%.sdc \
+                                $(HANDOFF_TILE_SDC_STEM)_common.sdc /opt/signoff/sdc.tcl flow/vre_top/mode_sdc.tcl
 	mkdir -p $(@D)
 	$(TILE_FLOW) $(HANDOFF_SDC_RUN) RUN_LOG_NAME_STEM=tile_sdc_$* \
 	    MODE_ODB=$(HANDOFF_TILE_ODB) MODE_SPEF=$(HANDOFF_TILE_SPEF) \
-	    MODE_SDC=$(CURDIR)/constraints/vre_tile_$*.sdc MODE_OUTPUT=$@
+	    MODE_SDC=$(CURDIR)/$(HANDOFF_TILE_SDC_STEM)_$*.sdc MODE_OUTPUT=$@
 	test -s $@
 
 $(HANDOFF_TOP)/vre_top_%.sdc: $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_SPEF) $(TILE_VIEW_FILES) \
-                              constraints/vre_top_%.sdc constraints/vre_top_common.sdc \
+                              $(TOP_SDC_STEM)_%.sdc $(TOP_SDC_STEM)_common.sdc \
                               /opt/signoff/sdc.tcl flow/vre_top/mode_sdc.tcl
 	mkdir -p $(@D)
 	$(TOP_FLOW) $(HANDOFF_SDC_RUN) RUN_LOG_NAME_STEM=top_sdc_$* \
 	    MODE_ODB=$(HANDOFF_TOP_ODB) MODE_SPEF=$(HANDOFF_TOP_SPEF) \
-	    MODE_SDC=$(CURDIR)/constraints/vre_top_$*.sdc MODE_OUTPUT=$@
+	    MODE_SDC=$(CURDIR)/$(TOP_SDC_STEM)_$*.sdc MODE_OUTPUT=$@
 	test -s $@
 
 # ----------------------------------------------------------------------------
@@ -174,19 +178,31 @@ HANDOFF_DEV = HANDOFF_DIR=$(HANDOFF_DEV_DIR) HANDOFF_TOP_ODB=$(HANDOFF_DEV_ODB) 
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-1.0 handoff-views handoff-dev handoff-dev-views
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-files handoff-views handoff-dev handoff-dev-views
 
-handoff: $(HANDOFF_MANIFEST)
+handoff-files: $(HANDOFF_MANIFEST)
+
+# Release 2.0: both levels of the grade
+handoff:
+	$(MAKE) --no-print-directory $(G_TOP_ARGS) handoff-files HANDOFF_DIR=$(CURDIR)/build/handoff \
+	    HANDOFF_TILE_ODB=$(G_TILE_RESULTS)/6_final.odb HANDOFF_TILE_GDS=$(G_TILE_RESULTS)/6_final.gds \
+	    HANDOFF_TILE_NETLIST=$(G_TILE_RESULTS)/6_final.v HANDOFF_TILE_SPEF=$(G_TILE_RESULTS)/6_final.spef \
+	    HANDOFF_TOP_ODB=$(G_TOP_RESULTS)/6_final.odb HANDOFF_TOP_GDS=$(G_TOP_RESULTS)/6_final.gds \
+	    HANDOFF_TOP_NETLIST=$(G_TOP_RESULTS)/6_final.v HANDOFF_TOP_SPEF=$(G_TOP_RESULTS)/6_final.spef \
+	    HANDOFF_TILE_SDC_STEM=constraints/vre_tile_g1200 \
+	    HANDOFF_TOP_VIEW_SDC=$(CURDIR)/flow/vre_top_g1200/top_views.sdc
+
+handoff-1.1: $(HANDOFF_MANIFEST)
 
 handoff-1.0:
-	$(MAKE) handoff HANDOFF_DIR=$(CURDIR)/build/handoff_1.0 HANDOFF_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
-	    HANDOFF_TOP_GDS=$(TOP_RESULTS)/6_final.gds HANDOFF_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
-	    HANDOFF_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory handoff-files HANDOFF_DIR=$(CURDIR)/build/handoff_1.0 \
+	    HANDOFF_TOP_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_TOP_GDS=$(TOP_RESULTS)/6_final.gds \
+	    HANDOFF_TOP_NETLIST=$(TOP_RESULTS)/6_final.v HANDOFF_TOP_SPEF=$(TOP_RESULTS)/6_final.spef
 
 handoff-views: $(filter-out %.gds,$(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES))
 
 handoff-dev: $(HANDOFF_DEV_SPEF)
-	$(MAKE) handoff $(HANDOFF_DEV)
+	$(MAKE) handoff-files $(HANDOFF_DEV)
 
 handoff-dev-views: $(HANDOFF_DEV_SPEF)
 	$(MAKE) handoff-views $(HANDOFF_DEV)
@@ -199,17 +215,25 @@ handoff-dev-views: $(HANDOFF_DEV_SPEF)
 # the ECO of release 1.1 on it, and every level is judged whole. The tile's
 # run goes to the folder that both tops' configurations read as the macro's
 # report. The tile views are written again after the tile run, so that the
-# top is built on the views of the final tile.
+# top is built on the views of the final tile. The grade of release 2.0 is
+# built the same way beside release 1.x.
 TOP_SIGNOFF_OUT ?= build/signoff/vre_top
 ECO_SIGNOFF_OUT ?= build/signoff/vre_top_eco
 SIGNOFF_RESULTS  = build/signoff/results.txt
 SIGNOFF_VERDICTS = build/signoff/verdicts
-SIGNOFF_JUDGED   = tile-signoff top-signoff eco-signoff tile-checks top-checks eco-checks \
-                   flat-timing clock-insertion eco-flat-timing eco-clock-insertion \
-                   four-state eco-four-state
+SIGNOFF_JUDGED   = tile-signoff g1200-tile-signoff top-signoff eco-signoff g1200-top-signoff \
+                   flat-timing g1200-flat-timing eco-flat-timing \
+                   clock-insertion eco-clock-insertion g1200-clock-insertion \
+                   tile-checks g1200-tile-checks top-checks eco-checks g1200-top-checks \
+                   four-state eco-four-state g1200-four-state \
+                   g1200-tile-check g1200-tile-start-area g1200-top-start-area
 
-# The judging steps run three at a time with four threads each, so that
-# they keep the machine's 15 cores busy without crowding them.
+# The two releases' builds run side by side with eight threads each, the
+# count at which their runs were made, since a run repeats exactly only at
+# the same count. Most stages keep one thread busy and only detailed
+# routing takes all eight. The judging steps then run three at a time with
+# four threads each, so that they keep the machine's 15 cores busy without
+# crowding them.
 SIGNOFF_JOBS    ?= 3
 SIGNOFF_THREADS ?= 4
 
@@ -257,19 +281,34 @@ judge-%:
 	then echo "$* PASS" > $(SIGNOFF_VERDICTS)/$*; else echo "$* FAIL" > $(SIGNOFF_VERDICTS)/$*; fi
 
 judge-top-signoff judge-eco-signoff: | judge-tile-signoff
+judge-g1200-top-signoff: | judge-g1200-tile-signoff
 judge-clock-insertion: | judge-flat-timing
 judge-eco-flat-timing: | judge-flat-timing
 judge-eco-clock-insertion: | judge-eco-flat-timing
+judge-g1200-clock-insertion: | judge-g1200-flat-timing
 
 # A build step that fails stops the run, since nothing after it can be
 # judged. The judging steps all run, and the run fails after them if any
 # failed. The hand-off views of both releases are written only when all
 # passed.
+.PHONY: signoff-build-1.x signoff-build-2.0
+
+signoff-build-1.x:
+	$(MAKE) -j 1 tile-final || { echo "make signoff: tile build failed"; exit 1; }
+	$(MAKE) -j 1 top-views || { echo "make signoff: tile views failed"; exit 1; }
+	$(MAKE) -j 1 top-gds || { echo "make signoff: top build failed"; exit 1; }
+	$(MAKE) -j 1 eco-gds eco-synth || { echo "make signoff: ECO build failed"; exit 1; }
+
+signoff-build-2.0:
+	$(MAKE) -j 1 g1200-tile-final || { echo "make signoff: grade tile build failed"; exit 1; }
+	$(MAKE) -j 1 g1200-top-views || { echo "make signoff: grade tile views failed"; exit 1; }
+	$(MAKE) -j 1 g1200-top-gds || { echo "make signoff: grade top build failed"; exit 1; }
+
+# Both releases' builds read the ECO's patched copy, which is made first so
+# that they never write it at once.
 signoff:
-	$(MAKE) tile-final || { echo "make signoff: tile build failed"; exit 1; }
-	$(MAKE) top-views || { echo "make signoff: tile views failed"; exit 1; }
-	$(MAKE) top-gds || { echo "make signoff: top build failed"; exit 1; }
-	$(MAKE) eco-gds eco-synth || { echo "make signoff: ECO build failed"; exit 1; }
+	$(MAKE) -j 1 eco-source g1200-source || { echo "make signoff: patched sources failed"; exit 1; }
+	$(MAKE) -j 2 signoff-build-1.x signoff-build-2.0 || { echo "make signoff: a build failed"; exit 1; }
 	rm -rf $(SIGNOFF_VERDICTS)
 	$(MAKE) -j $(SIGNOFF_JOBS) $(addprefix judge-,$(SIGNOFF_JUDGED))
 	for step in $(SIGNOFF_JUDGED); do \
@@ -277,12 +316,12 @@ signoff:
 	done > $(SIGNOFF_RESULTS)
 	cat $(SIGNOFF_RESULTS)
 	! grep -q FAIL $(SIGNOFF_RESULTS) || { echo "make signoff: a judging step failed"; exit 1; }
-	$(MAKE) handoff handoff-1.0 || { echo "make signoff: hand-off views failed"; exit 1; }
+	$(MAKE) handoff handoff-1.1 handoff-1.0 || { echo "make signoff: hand-off views failed"; exit 1; }
 	@echo "make signoff: every step passed"
 
 # The three worst setup paths at SS and hold paths at FF in functional mode,
 # from each level's whole run, for the run records.
-WORST_PATH_RUNS ?= vre_tile_full vre_top_full vre_top_eco_full
+WORST_PATH_RUNS ?= vre_tile_full vre_top_full vre_top_eco_full vre_tile_g1200_full vre_top_g1200_full
 
 .PHONY: worst-paths
 worst-paths:

@@ -39,7 +39,8 @@ vre_top_eco 1          ECO, sign-off   +5.9      0         +19.4      0         
 vre_top_eco 2          ECO, release    +5.9      0         +19.4      0         0              3,312.6
 g1200 measure          timing only     -30.8     -5,166.7  +9.7       not run   not run        not read
 vre_tile_g1200 1       GDS             +10.0     0         +3.4       0         0              2,903.5
-vre_top_g1200 1        GDS             +17.4     0         +16.0      0         0              not read
+vre_top_g1200 1        GDS             +17.4     0         +16.0      0         0              3,258.6
+vre_top_g1200 2        GDS, sign-off   +21.2     0         +12.5      0         0              3,260.3
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the

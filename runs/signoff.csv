@@ -78,18 +78,18 @@ vre_top_g1200,bench_lanes,16
 vre_top_g1200,bench_pairs_per_cycle,16
 vre_top_g1200,bench_stall_release_cycles,2
 vre_top_g1200,bench_stall_to_freeze_cycles,2
-vre_top_g1200,cell_area_um2,3258.56
+vre_top_g1200,cell_area_um2,3260.29
 vre_top_g1200,core_area_um2,91238.6
 vre_top_g1200,die_area_um2,91407.9
 vre_top_g1200,excepted_endpoints,1730
 vre_top_g1200,exceptions,11
-vre_top_g1200,hold_slack_ns,0.01599
+vre_top_g1200,hold_slack_ns,0.012541
 vre_top_g1200,lane_rate,1
 vre_top_g1200,max_delays_ns,10.833
 vre_top_g1200,period_ns,0.833
-vre_top_g1200,power_mw,96.4571
-vre_top_g1200,setup_slack_ns,0.017442
+vre_top_g1200,power_mw,96.4597
+vre_top_g1200,setup_slack_ns,0.021183
 vre_top_g1200,synth_cells,15190
 vre_top_g1200,throughput_gpairs_per_s,19.2077
 vre_top_g1200,timed_endpoints,20066
-vre_top_g1200,wire_length_um,405084
+vre_top_g1200,wire_length_um,405421

@@ -96,3 +96,106 @@ ps against 595 ps) has room for; it has not been made.
 Not run on the grade yet: the scan shift through the top's chains, and the
 four-state check on the grade's sources. The mean arrival stands in
 ``signoff/pending``.
+
+4. Run 2: clock arrival
+=======================
+
+Run 2 keeps run 1's synthesis, floorplan and placement and builds the tree
+again (``make g1200-top-gds`` from the tree stage, 61 minutes on 8
+threads). The post-tree script now takes ``TOP_CLOCK_MEAN_MIN``, which the
+grade's make rules set, and puts delay buffers between the clock port and
+the trunk until the estimated mean arrival at the top's flops reaches it.
+The tiles and the top's flops move together, so the balance between them
+and the port budgets, which count from the mean arrival, are unchanged.
+
+The value follows from run 1. Its placement estimate of the mean was
+428.8 ps at SS and the routed mean 424.7 ps, 4.1 ps lower. One BUFx2 ahead
+of the trunk added 18.6 ps to the estimate on run 1's tree (tiles 423.1 to
+441.7 ps, top flops 428.8 to 447.4 ps). The threshold is release 1.x's
+438.8 ps plus the 4.1 ps, less half a buffer: 433.6 ps. The tree stage
+reported::
+
+    post_cts: tile flops -4.1 ps from the top's flops after 2 root, 197 leaf and 0 tile delay buffers
+    post_cts: mean arrival at the top's flops 445.8 ps, 427.2 ps before 1 trunk delay buffers (at least 433.6 ps)
+
+==============================  =============================================
+Stage                           Result
+==============================  =============================================
+Tree and repair                 setup +33.0 ps, hold +14.2 ps (estimate)
+Global routing and repair       no overflow (M2 28.6%, M4 29.8% used)
+Detailed routing, first flip    0 markers
+Repair on extracted wires       ``route_repair: before repair: setup 21.2
+                                ps (TNS 0.0 ps), hold 12.5 ps``; 0 cells
+                                added or changed
+Second route, second flip       0 markers
+==============================  =============================================
+
+Sign-off's whole run (``--record``, 8 threads, 32 minutes) ended::
+
+    SIGNOFF PASS vre_top_g1200: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==================================  ==================  ==================
+Figure                              Run 1               Run 2
+==================================  ==================  ==================
+Setup WNS, SS                       +17.4 ps            +21.2 ps
+Hold WNS, FF                        +16.0 ps            +12.5 ps
+Mean arrival at the top's flops,    424.7 ps            446.7 ps
+SS (sign-off ``clocks``)
+Mean arrival, FF                    261.4 ps            274.8 ps
+Port-register skew                  not recorded        25.9 ps
+Throughput                          19.208 G pairs/s    19.208 G pairs/s
+Power at TT                         96.46 mW            96.46 mW
+Static IR drop, VDD and VSS         0.94% (worst)       0.87% and 0.94%
+Cell area                           3,258.6 um2         3,260.3 um2
+DRC                                 pass                pass, 190,492 stock
+                                                        markers not judged
+==================================  ==================  ==================
+
+``frozen`` again found the pins, pin order and outline those of release
+1.x.
+
+5. Own checks on run 2
+======================
+
+All own checks of the grade passed on run 2 (``make g1200-flat-timing
+g1200-clock-insertion g1200-top-checks g1200-tile-checks g1200-four-state
+g1200-tile-budgets``).
+
+==================================  ======================  ======================
+Figure                              SS                      FF
+==================================  ======================  ======================
+Flat setup WNS, func                +9.6 ps                 +169.4 ps
+Flat hold WNS, func                 +18.6 ps                +5.2 ps
+Flat setup WNS, shift               +310.2 ps               +513.7 ps
+Flat hold WNS, shift                +29.3 ps                +7.5 ps
+Insertion, every flop               376.6 to 530.4 ps       235.0 to 325.8 ps
+Skew across the tiles' flops        45.6 ps                 32.2 ps
+Mean arrival at the top's flops     446.7 ps, +7.9 ps       274.8 ps, +4.9 ps
+(release 1.x 438.8 and 269.9 ps)    pass (window 10)        pass
+==================================  ======================  ======================
+
+The mean arrival is within the window at both corners, so the row of
+``signoff/pending`` is removed. It lands 7.9 ps late at SS rather than the
+planned 4 ps, because the estimate after repair read 3.7 ps above run 1's
+offset. The latest flop moved from 504.1 to 530.4 ps, within the 595 ps
+limit. Flat hold at FF fell from +7.7 to +5.2 ps. The worst hold path is
+now ``stall`` into its port register (``u_port_registers.tile_stall``), an
+input whose minimum delay of 0 counts from the mean arrival, so a register
+clocked later than the mean has less hold margin there.
+
+The scan shift passed through all 72 chains of the whole block (64 in the
+tiles, 590 to 591 flops; 448 to 456 in the top and 75 on ``clk_apb``). SLVT
+is 5.96% of the top's own cells (1,340 of 22,498) and 19.28% of the whole
+block. The spine's cells fill 67.0% of its rows (window 56 to 70%). The
+grade tile's chains shift, its gated share is 99.07% and its SLVT share
+20.17%. The four-state check passed on the grade's sources.
+
+The tile budgets against the grade's own flat timing need at most what
+the SDC gives (lanes 588.1 of 590 ps, broadcast 569.8 of 610, controls
+580.0 of 640, drain outputs 622.6 of 670) except the scan inputs, whose
+tile budget of 40% (333.2 ps) leaves the tile 328.2 ps of slack where
+flat timing reads +11.9 ps, so the path outside the tile needs 649.5 ps.
+That is the top's scan-in wire to each tile's first chain in functional
+mode, which the flat run times and passes. It is not a functional path, and
+the tile budget was kept.
+

@@ -5,22 +5,44 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+LOG_DIR=build/ci
+
+TILE_BASE=build/vre_tile/results/asap7/vre_tile/base
+TOP_BASE=build/vre_top/results/asap7/vre_top/base
+ECO_BASE=build/vre_top/results/asap7/vre_top/eco
+G_TILE_BASE=build/vre_tile_g1200/results/asap7/vre_tile/base
+G_TOP_BASE=build/vre_top_g1200/results/asap7/vre_top/base
+
+# signoff takes every core of the machine unless given -j. The layout lane's
+# flow holds 8 threads (NUM_CORES), so the two function lanes get 6 between
+# them, within the machine's 15.
+MUTANT_CORES=4
+BENCH_CORES=2
+
+ci_start=$EPOCHSECONDS
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+
+# Each lane runs in a subshell of its own, so a step writes its verdict to
+# the lane's result file rather than to a counter. With listing set, a step
+# only prints its name.
+listing=0
 
 step() {
     local name=$1
     shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: pass"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL"
+    if ((listing)); then
+        echo "$name"
+        return 0
     fi
+    echo "=== $name"
+    local began=$EPOCHSECONDS
+    local verdict=pass
+    ("$@") || verdict=FAIL
+    echo "=== $name: $verdict ($((EPOCHSECONDS - began)) s, started at $((began - ci_start)) s)"
+    echo "$verdict $name" >> "$LOG_DIR/$lane.result"
 }
 
 # A check of our own must fail on its bad input.
@@ -47,95 +69,176 @@ must_fail_with() {
     grep -q "$pattern" <<<"$output" || { echo "the failure does not show '$pattern'"; return 1; }
 }
 
-TILE_BASE=build/vre_tile/results/asap7/vre_tile/base
-TOP_BASE=build/vre_top/results/asap7/vre_top/base
-ECO_BASE=build/vre_top/results/asap7/vre_top/eco
-
-# ----------------------------------------------------------------------------
-# Limits, model and function
-# ----------------------------------------------------------------------------
-
-step lock             signoff lock
-step model            python3 -m pytest -q model
-step top_function     signoff run signoff/vre_top.toml  --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
-step tile_function    signoff run signoff/vre_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function
-step unit_bench       make unit-bench
-
-# ----------------------------------------------------------------------------
-# Release 1.1: the patched copy, its bench and its unit bench
-# ----------------------------------------------------------------------------
-
-step eco_source       make eco-source
-step eco_function     signoff run signoff/vre_top_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function
-step eco_unit_bench   scripts/unit_bench.sh --source build/eco/source
-
-# ----------------------------------------------------------------------------
-# Own checks on their bad inputs
-# ----------------------------------------------------------------------------
-
-step slvt_bad         must_fail python3 scripts/check_slvt_share.py tests/cases/slvt_over_limit.v
-step gated_bad        must_fail python3 scripts/check_gated_share.py tests/cases/gated_share_low.v
-step slvt_copies_bad  must_fail python3 scripts/check_slvt_share.py tests/cases/slvt_copies_top.v \
-                          tests/cases/slvt_copies_block.v
-step slvt_unreadable  must_fail python3 scripts/check_slvt_share.py tests/cases/slvt_unreadable.odb
-step views_fast_slow  must_fail python3 scripts/check_handoff.py --slow tests/cases/handoff_slow_view.lib \
-                          --fast tests/cases/handoff_fast_as_slow.lib
-step unit_bench_bad   must_fail_with "STATUS UNIT FAIL" scripts/unit_bench.sh --patch tests/cases/status_counter_wraps.patch
-
 # The path table of the run records: the worst path of the written report
 # comes first, and a report cut inside a path prints no table.
 worst_paths_order() {
     python3 scripts/worst_paths.py tests/cases/worst_paths_three.rpt --count 3 | sed -n 4p | grep -q '^+234.0 *reg_c *reg_d'
 }
-step worst_paths      worst_paths_order
-step worst_paths_cut  must_fail_with "ends inside a path" python3 scripts/worst_paths.py tests/cases/worst_paths_cut.rpt
 
 # ----------------------------------------------------------------------------
-# Tile through global placement
+# Start: limits, model and patched copies
 # ----------------------------------------------------------------------------
 
-step tile_gpl         make tile-gpl
-step tile_floorplan   make tile-check-gpl
-step tile_bad_layer   must_fail openroad -python -exit scripts/check_floorplan.py --odb $TILE_BASE/3_3_place_gp.odb \
-                          --settings tests/cases/floorplan_bad_layer.mk --limits signoff/vre_tile.limits.toml
-step tile_early       signoff run signoff/vre_tile.toml --early $TILE_BASE/3_3_place_gp.odb
+# Both copies are made before the lanes start, since the benches read them
+# while the layout lane's makes check their stamps.
+start() {
+    step lock             signoff lock
+    step model            python3 -m pytest -q model
+    step eco_source       make eco-source
+    step g1200_source     make g1200-source
+}
 
 # ----------------------------------------------------------------------------
-# Top synthesis on the tile's placed views
+# Layout lane
 # ----------------------------------------------------------------------------
 
-step top_synth        make top-synth
-step top_early        signoff run signoff/vre_top.toml --early $TOP_BASE/1_2_yosys.v
-step eco_synth        make eco-synth
-step eco_early        signoff run signoff/vre_top_eco.toml --early $ECO_BASE/1_2_yosys.v
+# Every make on a flow work folder runs here, one at a time: the content
+# stamps and ORFS stages of a folder collide under two makes. Each early run
+# reads the database of the step before it, and keeps signoff's own core
+# count, since no flow stage runs beside it.
+layout() {
+    # Tile through global placement
+    step tile_gpl         make tile-gpl
+    step tile_floorplan   make tile-check-gpl
+    step tile_bad_layer   must_fail openroad -python -exit scripts/check_floorplan.py --odb $TILE_BASE/3_3_place_gp.odb \
+                              --settings tests/cases/floorplan_bad_layer.mk --limits signoff/vre_tile.limits.toml
+    step tile_early       signoff run signoff/vre_tile.toml --early $TILE_BASE/3_3_place_gp.odb
+
+    # Top synthesis on the tile's placed views
+    step top_synth        make top-synth
+    step top_early        signoff run signoff/vre_top.toml --early $TOP_BASE/1_2_yosys.v
+    step eco_synth        make eco-synth
+    step eco_early        signoff run signoff/vre_top_eco.toml --early $ECO_BASE/1_2_yosys.v
+
+    # Grade tile through global placement
+    step g1200_tile_gpl       make g1200-tile-gpl
+    step g1200_tile_floorplan make g1200-tile-check-gpl
+    step g1200_tile_start     make g1200-tile-start-area
+    step g1200_start_bad      must_fail_with "FAIL starting utilization" scripts/check_start_area.py tile \
+                                  --stat build/vre_tile_g1200/reports/asap7/vre_tile/base/synth_stat.txt \
+                                  --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
+                                  --outline g1200/start/vre_tile.mk --settings tests/cases/start_area_smaller.mk
+    step g1200_tile_early     signoff run signoff/vre_tile_g1200.toml --early $G_TILE_BASE/3_3_place_gp.odb
+
+    # Grade top synthesis on the grade tile's views
+    step g1200_top_synth      make g1200-top-synth
+    step g1200_top_start      make g1200-top-start-area
+    step g1200_top_early      signoff run signoff/vre_top_g1200.toml --early $G_TOP_BASE/1_2_yosys.v
+}
 
 # ----------------------------------------------------------------------------
-# 1.2 GHz grade: patched copy, benches, tile placement and top synthesis
+# Mutant lane
 # ----------------------------------------------------------------------------
 
-G_TILE_BASE=build/vre_tile_g1200/results/asap7/vre_tile/base
-G_TOP_BASE=build/vre_top_g1200/results/asap7/vre_top/base
+mutants() {
+    step top_function     signoff run signoff/vre_top.toml  --only lock,design,bench,coverage,mutants \
+                              -j $MUTANT_CORES --out build/signoff/ci_top_function
+}
 
-step g1200_source         make g1200-source
-step g1200_tile_function  signoff run signoff/vre_tile_g1200.toml --only lock,design,bench \
-                              --out build/signoff/ci_g1200_tile_function
-step g1200_top_function   signoff run signoff/vre_top_g1200.toml --only lock,design,bench \
-                              --out build/signoff/ci_g1200_top_function
-step g1200_tile_gpl       make g1200-tile-gpl
-step g1200_tile_floorplan make g1200-tile-check-gpl
-step g1200_tile_start     make g1200-tile-start-area
-step g1200_start_bad      must_fail_with "FAIL starting utilization" scripts/check_start_area.py tile \
-                              --stat build/vre_tile_g1200/reports/asap7/vre_tile/base/synth_stat.txt \
-                              --lef "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
-                              --outline g1200/start/vre_tile.mk --settings tests/cases/start_area_smaller.mk
-step g1200_tile_early     signoff run signoff/vre_tile_g1200.toml --early $G_TILE_BASE/3_3_place_gp.odb
-step g1200_top_synth      make g1200-top-synth
-step g1200_top_start      make g1200-top-start-area
-step g1200_top_early      signoff run signoff/vre_top_g1200.toml --early $G_TOP_BASE/1_2_yosys.v
-step g1200_mean_bad       must_fail_with "FAIL mean arrival" python3 scripts/flat_timing.py judge clock \
-                              tests/cases/clock_mean_late.rpt --mean-reference slow=438.8,fast=269.9
+# ----------------------------------------------------------------------------
+# Bench lane
+# ----------------------------------------------------------------------------
 
+benches() {
+    # Tile function and unit bench
+    step tile_function    signoff run signoff/vre_tile.toml --only lock,design,bench \
+                              -j $BENCH_CORES --out build/signoff/ci_tile_function
+    step unit_bench       make unit-bench
+
+    # Release 1.1 bench and unit bench
+    step eco_function     signoff run signoff/vre_top_eco.toml --only lock,design,bench \
+                              -j $BENCH_CORES --out build/signoff/ci_eco_function
+    step eco_unit_bench   scripts/unit_bench.sh --source build/eco/source
+
+    # Own checks on their bad inputs
+    step slvt_bad         must_fail python3 scripts/check_slvt_share.py tests/cases/slvt_over_limit.v
+    step gated_bad        must_fail python3 scripts/check_gated_share.py tests/cases/gated_share_low.v
+    step slvt_copies_bad  must_fail python3 scripts/check_slvt_share.py tests/cases/slvt_copies_top.v \
+                              tests/cases/slvt_copies_block.v
+    step slvt_unreadable  must_fail python3 scripts/check_slvt_share.py tests/cases/slvt_unreadable.odb
+    step views_fast_slow  must_fail python3 scripts/check_handoff.py --slow tests/cases/handoff_slow_view.lib \
+                              --fast tests/cases/handoff_fast_as_slow.lib
+    step unit_bench_bad   must_fail_with "STATUS UNIT FAIL" scripts/unit_bench.sh --patch tests/cases/status_counter_wraps.patch
+    step worst_paths      worst_paths_order
+    step worst_paths_cut  must_fail_with "ends inside a path" python3 scripts/worst_paths.py tests/cases/worst_paths_cut.rpt
+
+    # Grade function
+    step g1200_tile_function  signoff run signoff/vre_tile_g1200.toml --only lock,design,bench \
+                                  -j $BENCH_CORES --out build/signoff/ci_g1200_tile_function
+    step g1200_top_function   signoff run signoff/vre_top_g1200.toml --only lock,design,bench \
+                                  -j $BENCH_CORES --out build/signoff/ci_g1200_top_function
+    step g1200_mean_bad       must_fail_with "FAIL mean arrival" python3 scripts/flat_timing.py judge clock \
+                                  tests/cases/clock_mean_late.rpt --mean-reference slow=438.8,fast=269.9
+}
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+LANES=(start layout mutants benches)
+
+run_lane() {
+    local lane=$1
+    : > "$LOG_DIR/$lane.result"
+    "$lane" > "$LOG_DIR/$lane.log" 2>&1
+}
+
+print_lane() {
+    echo "### $1 lane, ended at $((EPOCHSECONDS - ci_start)) s"
+    cat "$LOG_DIR/$1.log"
+}
+
+rm -rf "$LOG_DIR"
+mkdir -p "$LOG_DIR"
+
+run_lane start
+print_lane start
+
+declare -A lane_of
+for lane in "${LANES[@]:1}"; do
+    run_lane "$lane" &
+    lane_of[$!]=$lane
+done
+
+# Each lane's log is printed whole as the lane ends.
+while ((${#lane_of[@]} > 0)); do
+    ended=
+    wait -n -p ended "${!lane_of[@]}"
+    if [[ -z $ended ]]; then
+        wait
+        for lane in "${lane_of[@]}"; do
+            print_lane "$lane"
+        done
+        break
+    fi
+    print_lane "${lane_of[$ended]}"
+    unset "lane_of[$ended]"
+done
+
+# ----------------------------------------------------------------------------
+# Tally
+# ----------------------------------------------------------------------------
+
+# The steps are counted from the lanes' own lists, so that a step whose lane
+# died before it could run counts as failed.
+passed=0
+failed=0
+failures=()
 echo
+for lane in "${LANES[@]}"; do
+    while read -r name; do
+        verdict=$(awk -v name="$name" '$2 == name { print $1 }' "$LOG_DIR/$lane.result" 2>/dev/null)
+        if [[ $verdict == pass ]]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            [[ -n $verdict ]] || echo "=== $name: FAIL (the $lane lane gave no verdict)"
+        fi
+    done < <(listing=1; "$lane")
+done
+
+echo "wall time $((EPOCHSECONDS - ci_start)) s"
 if ((failed > 0)); then
     echo "failed steps: ${failures[*]}"
 fi

@@ -2,16 +2,26 @@
 # ============================================================================
 # four_state.sh  Icarus check that control outputs leave X after reset
 # ============================================================================
-# usage: scripts/four_state.sh [PATCH]   (a patch is applied to a copy of rtl/)
+# usage: scripts/four_state.sh [PATCH | --source DIR]
+#   PATCH is applied to a copy of rtl/; DIR holds a patched copy's rtl/
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 command -v iverilog >/dev/null || { echo "four_state: iverilog is not on PATH"; exit 1; }
 
+source_rtl=rtl
 work=build/four_state${1:+_patched}
+if [[ ${1:-} == --source ]]; then
+    (($# == 2)) || { echo "four_state: --source needs a folder"; exit 1; }
+    [[ -d $2/rtl ]] || { echo "four_state: no rtl/ in $2"; exit 1; }
+    source_rtl=$2/rtl
+    work=build/four_state_$(basename "$(dirname "$2")")
+    shift 2
+fi
+
 rm -rf "$work"
 mkdir -p "$work"
-cp -r rtl "$work/rtl"
+cp -r "$source_rtl" "$work/rtl"
 
 if (($# > 0)); then
     patch -s -d "$work" -p1 < "$1"

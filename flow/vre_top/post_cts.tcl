@@ -174,6 +174,32 @@ puts [format "post_cts: tile flops %+.1f ps from the top's flops after %d root, 
   $offset $root_delays $leaf_delays $tile_delays]
 
 # ----------------------------------------------------------------------------
+# Whole tree to a given mean arrival
+# ----------------------------------------------------------------------------
+
+# A level that keeps another release's clock arrival at its port registers
+# sets TOP_CLOCK_MEAN_MIN, the lowest mean arrival at the top's flops at SS
+# that it accepts from the placement estimate, in ps. Delay buffers then go
+# in series between the clock port and the trunk, which delays the top's
+# flops and the tiles alike, until the estimate reaches it. Unset, the tree
+# keeps the arrival that the balance above gives.
+if {[env_var_exists_and_non_empty TOP_CLOCK_MEAN_MIN]} {
+  set mean_min $::env(TOP_CLOCK_MEAN_MIN)
+  set mean_before [register_mean]
+  set trunk_delays 0
+  while {[register_mean] < $mean_min && $trunk_delays < $rounds} {
+    add_delay $delay_cell clock_trunk_west
+    incr trunk_delays
+  }
+  if {[register_mean] < $mean_min} {
+    error [format "post_cts: mean arrival at the top's flops %.1f ps after %d trunk delay buffers, below %.1f ps" \
+      [register_mean] $trunk_delays $mean_min]
+  }
+  puts [format "post_cts: mean arrival at the top's flops %.1f ps, %.1f ps before %d trunk delay buffers (at least %.1f ps)" \
+    [register_mean] $mean_before $trunk_delays $mean_min]
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 

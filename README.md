@@ -17,8 +17,9 @@ and top with the late-pair status added to the top as an ECO, built and
 signed off by its release run, ECO run 2, from commit `486e4ed`. The
 results table that follows is that of release 1.0, whose figures release
 1.1 keeps except where its own table says otherwise. A 1.2 GHz grade
-(833 ps), to become release 2.0, is being implemented and is not signed
-off yet (section 1.2 GHz grade below).
+(833 ps), to become release 2.0, passes sign-off at both levels on the
+development build but has not had its release run (section 1.2 GHz grade
+below).
 
 ## Results
 
@@ -170,59 +171,58 @@ Open at release 1.1, and stated so:
   section 8.2), but they are not among the project's checks.
 - Everything listed open for release 1.0 above stays open.
 
-## 1.2 GHz grade (release 2.0, in progress)
+## 1.2 GHz grade (release 2.0, not yet released)
 
 The grade implements release 1.1's function at 833 ps (1.2 GHz, 19.2 G
 pairs/s) at both levels, as a drop-in for release 1.x: the same outlines,
 pins, pin order and port budgets in picoseconds, and the mean clock
 arrival at the top's registers within 10 ps of release 1.x's (block
-specification, section 11; design review, section 5). Its levels are
-`vre_tile_g1200` and `vre_top_g1200`, built from release 1.1's sources
-with the grade's patches in `g1200/` (none so far), on a floorplan read
-from release 1.x's layout (`g1200/start`, written by
-`flow/common/write_start.tcl`). It is not signed off and not released.
+specification, section 11; design review, section 5; integration notes,
+section 9). Its levels are `vre_tile_g1200` and `vre_top_g1200`, built
+from release 1.1's sources with the grade's patches in `g1200/` (none are
+needed), on a floorplan read from release 1.x's layout (`g1200/start`,
+written by `flow/common/write_start.tcl`). Both levels end SIGNOFF PASS
+on the development build, but the release run of release 2.0 has not been
+made, so it is not released.
 
-Done so far, each with its record:
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Tile, whole sign-off | SIGNOFF PASS | PASS, 28 passed; setup +10.0 ps at SS, hold +3.4 ps at FF | grade tile run 1 |
+| Top, whole sign-off | SIGNOFF PASS | PASS, 30 passed; setup +21.2 ps at SS, hold +12.5 ps at FF | grade top run 2 |
+| Throughput | 19.2 G pairs/s | 19.208 G pairs/s | grade top run 2 |
+| Outline, pins, pin order | release 1.x's | held at both levels (`frozen`) | tile run 1, top run 2 |
+| Flat timing at 833 ps, func and shift, SS and FF | met | func +9.6 / +169.4 ps setup, +18.6 / +5.2 ps hold; shift +310.2 / +513.7 ps setup, +29.3 / +7.5 ps hold | grade top run 2, flat |
+| Mean arrival at the top's registers | within 10 ps of 438.8 ps (SS) and 269.9 ps (FF) | 446.7 ps (+7.9) and 274.8 ps (+4.9) | grade top run 2, flat and `clocks` |
+| Insertion, skew across the tiles | 595 ps, 100 ps | 376.6 to 530.4 ps, 45.6 ps at SS; 235.0 to 325.8 ps, 32.2 ps at FF | grade top run 2, flat |
+| Starting utilization | release 1.x's plus at most 3% | tile 58.01%, spine 55.53% | grade tile run 1, top synthesis |
+| SLVT share | 35% | 20.17% (tile), 5.96% (top's own cells), 19.28% (whole block) | tile run 1, top run 2 |
+| Gated tile flops | 85% | 99.07% | grade tile run 1 |
+| Scan shift, every chain | all shift | 72 of 72 | grade top run 2 |
+| Four-state after reset | no unknown control output | pass | grade sources |
+| Static IR drop | 0.5% tile, 1.5% top | 0.18%; 0.87% VDD, 0.94% VSS | tile run 1, top run 2 |
+| Power at TT, workload | as stated | 96.46 mW | grade top run 2 |
 
-- Release 1.1 timed at 833 ps, each level and flat
-  (`runs/vre_g1200_measure.rst`): flat setup -30.8 ps at SS over 463
-  endpoints, every class of the plan's table failing as predicted, and the
-  tile's port budgets derived again from the flat slack at each tile port.
-- The grade's tile (`runs/vre_tile_g1200.rst`, run 1): **SIGNOFF PASS**,
-  28 passed, in its whole run with `--record`, setup +10.0 ps at SS and
-  hold +3.4 ps at FF, pins, pin order and outline those of release 1.x, no
-  RTL change (the drain flag's path closed by sizing and SLVT, 20.17% of
-  cells).
-
-- The grade's top (`runs/vre_top_g1200.rst`, run 1), placed and routed
-  afresh on release 1.x's floorplan: **SIGNOFF PASS**, 30 passed, in its
-  whole run with `--record`, setup +17.4 ps at SS and hold +16.0 ps at FF,
-  throughput 19.208 G pairs/s, power 96.46 mW, pins, pin order and
-  outline those of release 1.x.
-- Flat timing of both grade levels at 833 ps passes in both modes at SS
-  and FF (func +7.8 / +168.6 ps setup, +30.7 / +7.7 ps hold; shift
-  +322.2 / +517.7 ps setup, +30.7 / +7.7 ps hold); insertion 372.4 to
-  504.1 ps at SS and 231.1 to 307.7 ps at FF, skew across the tiles 39.1
-  and 28.9 ps (top run 1 of the grade).
+Records: `runs/vre_g1200_measure.rst` (release 1.1 timed at 833 ps, each
+level and flat), `runs/vre_tile_g1200.rst` and `runs/vre_top_g1200.rst`.
+Top run 2 put one delay buffer ahead of the clock trunk, since run 1's
+tree landed 14.1 ps early (424.7 ps at SS). `make signoff` now builds both
+grade levels beside release 1.x and judges them with their own checks,
+and `make handoff` writes release 2.0's views (`make handoff-1.1` and
+`make handoff-1.0` keep the earlier releases').
 
 Open, and stated so:
 
-- The mean clock arrival at the top's flops is 424.7 ps at SS, 14.1 ps
-  before release 1.x's 438.8 ps, outside the 10 ps window (261.4 ps at
-  FF, 8.5 ps early, passes). It stands in `signoff/pending`. A delay of
-  about 14 ps at the tree's root is the planned fix.
-- The grade's top and tile own checks not yet run on the grade: the scan
-  shift through the top's chains and the four-state check on the grade's
-  sources (the tile's chains shift; SLVT, gated share, spine and start
-  area pass).
+- The release run of release 2.0 (one `make signoff` on a fresh clone,
+  then `signoff run --release` on both grade levels) has not been made,
+  and the `--release` bars have not been run on either grade level. The
+  figures above are from the development build of the commit that
+  records them.
 - The tile's hold margin at FF is 3.4 ps, on inputs from the spine's
-  registers that the tile times against a zero minimum.
-- `make signoff` does not yet build or judge the grade, the release run of
-  release 2.0 has not been made, the grade's hand-off views are not
-  written, and the `--release` bars have not been run on either grade
-  level.
-- The CI dry run on a clean clone passed 36 of 36 steps but took 35
-  minutes beside a layout run, over the 20-minute aim.
+  registers that the tile times against a zero minimum; flat hold at FF
+  is +5.2 ps, on `stall` into its port register.
+- The scan inputs' functional tile budget (333.2 ps, 40%) is smaller than
+  the 649.5 ps that the flat path outside the tile takes; flat timing of
+  that path passes (+11.9 ps). It is not a functional path.
 
 ## Tools
 
@@ -246,8 +246,13 @@ of the status registers (and its failure on a wrapping counter), the
 patched copy of release 1.1 with `signoff --only lock,design,bench` and its
 unit testbench, the worst-path table on a written report (and its failure
 on a cut one), and `signoff --early` on the placed tile and on the
-synthesized netlists of the top and of the ECO's patched RTL. It prints
-`N passed, N failed` and takes about 20 minutes.
+synthesized netlists of the top and of the ECO's patched RTL, and the
+grade's patched copy, benches, tile placement, floorplan and start checks,
+top synthesis and `--early` runs. The flow steps run one after another in
+one lane, beside a lane for the top's mutant run and a lane for the
+benches and the checks on bad inputs, each with a fixed `signoff -j`. It
+prints each step's time, then `N passed, N failed`, and takes about 15
+minutes.
 
 ## Build
 
@@ -266,16 +271,17 @@ synthesized netlists of the top and of the ECO's patched RTL. It prints
 | `make eco-signoff`, `make eco-checks`, `make eco-flat-timing`, `make eco-clock-insertion`, `make eco-four-state` | the ECO top's whole sign-off run and own checks |
 | `make eco-slack` | slack of the released paths that the ECO loads, before and after |
 | `make worst-paths` | the three worst setup paths at SS and hold paths at FF of each level's whole run, functional mode |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of release 1.1 (ECO top, tile of release 1.0), with a manifest |
-| `make handoff-1.0` | the same views of release 1.0, in `build/handoff_1.0` |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of release 2.0 (both grade levels) in `build/handoff`, with a manifest |
+| `make handoff-1.1`, `make handoff-1.0` | the same views of release 1.1 (ECO top, tile of release 1.0) in `build/handoff_1.1`, and of release 1.0 in `build/handoff_1.0` |
 | `make g1200-measure` | release 1.1's tile and ECO top timed at 833 ps, each level and flat, with the failing endpoints by class and the tile budgets that flat timing needs |
 | `make g1200-source` | the grade's sources in `build/g1200/source`: release 1.1's patched copy with the patches in `g1200/` |
 | `make g1200-tile-final`, `make g1200-tile-signoff` | the grade's tile from RTL to GDS in `build/vre_tile_g1200`, on release 1.x's outline and pins, and its whole sign-off run |
 | `make g1200-top-views`, `make g1200-top-gds`, `make g1200-top-signoff` | the grade tile's views, the grade's top to GDS in `build/vre_top_g1200`, and its whole sign-off run |
 | `make g1200-flat-timing`, `make g1200-clock-insertion` | flat timing of both grade levels, and insertion, skew and the mean arrival against release 1.x's |
 | `make g1200-tile-start-area`, `make g1200-top-start-area`, `make g1200-tile-budgets` | the grade's starting utilization against release 1.x's, and its tile budgets against its own flat timing |
+| `make g1200-tile-checks`, `make g1200-top-checks`, `make g1200-four-state` | SLVT share, gated flops, spine utilization and scan shift on the grade's final netlists, and the four-state check on its sources |
 | `make g1200-start` | the start files in `g1200/start` (release 1.x's die, rows, taps, tiles and pins), written again from release 1.1's final databases |
-| `make signoff` | all of release 1.0's and 1.1's builds and checks from a clean checkout; fails unless every judging step passes (the grade is not yet in it) |
+| `make signoff` | every build and check of releases 1.0, 1.1 and 2.0 from a clean checkout, then the hand-off views of all three; fails unless every judging step passes |
 | `make four-state` | the Icarus check that no control output is unknown after reset |
 | `make unit-bench` | the unit testbench of the status registers |
 | `make top-bumps` | the micro-bump feed points of the top's sign-off, from its floorplan database |
