@@ -221,20 +221,24 @@ TOP_SIGNOFF_OUT ?= build/signoff/vre_top
 ECO_SIGNOFF_OUT ?= build/signoff/vre_top_eco
 SIGNOFF_RESULTS  = build/signoff/results.txt
 SIGNOFF_VERDICTS = build/signoff/verdicts
-SIGNOFF_JUDGED   = tile-signoff g1200-tile-signoff top-signoff eco-signoff g1200-top-signoff \
-                   flat-timing g1200-flat-timing eco-flat-timing \
-                   clock-insertion eco-clock-insertion g1200-clock-insertion \
-                   tile-checks g1200-tile-checks top-checks eco-checks g1200-top-checks \
-                   four-state eco-four-state g1200-four-state \
+SIGNOFF_JUDGED_1 = tile-signoff top-signoff eco-signoff flat-timing clock-insertion \
+                   eco-flat-timing eco-clock-insertion tile-checks top-checks eco-checks \
+                   four-state eco-four-state
+SIGNOFF_JUDGED_2 = g1200-tile-signoff g1200-top-signoff g1200-flat-timing g1200-clock-insertion \
+                   g1200-tile-checks g1200-top-checks g1200-four-state \
                    g1200-tile-check g1200-tile-start-area g1200-top-start-area
+SIGNOFF_JUDGED   = $(SIGNOFF_JUDGED_1) $(SIGNOFF_JUDGED_2)
 
-# The two releases' builds run side by side with eight threads each, the
-# count at which their runs were made, since a run repeats exactly only at
-# the same count. Most stages keep one thread busy and only detailed
-# routing takes all eight. The judging steps then run three at a time with
-# four threads each, so that they keep the machine's 15 cores busy without
-# crowding them.
-SIGNOFF_JOBS    ?= 3
+# Each release's lane builds its levels and then judges them. The lanes
+# run side by side, and their builds take eight threads each, the count at
+# which the runs were made, since a run repeats exactly only at the same
+# count. Most stages keep one thread busy and only detailed routing takes
+# all eight. Release 2.0's builds end first, so its lane judges one step
+# at a time beside release 1.x's builds, and release 1.x's lane two at a
+# time. Each judging step takes four threads, so that the lanes keep the
+# machine's 15 cores busy without crowding them.
+SIGNOFF_JOBS_1  ?= 2
+SIGNOFF_JOBS_2  ?= 1
 SIGNOFF_THREADS ?= 4
 
 .PHONY: top-signoff eco-signoff eco-checks eco-flat-timing eco-clock-insertion eco-four-state signoff
@@ -291,26 +295,27 @@ judge-g1200-clock-insertion: | judge-g1200-flat-timing
 # judged. The judging steps all run, and the run fails after them if any
 # failed. The hand-off views of both releases are written only when all
 # passed.
-.PHONY: signoff-build-1.x signoff-build-2.0
+.PHONY: signoff-lane-1.x signoff-lane-2.0
 
-signoff-build-1.x:
+signoff-lane-1.x:
 	$(MAKE) -j 1 tile-final || { echo "make signoff: tile build failed"; exit 1; }
 	$(MAKE) -j 1 top-views || { echo "make signoff: tile views failed"; exit 1; }
 	$(MAKE) -j 1 top-gds || { echo "make signoff: top build failed"; exit 1; }
 	$(MAKE) -j 1 eco-gds eco-synth || { echo "make signoff: ECO build failed"; exit 1; }
+	$(MAKE) -j $(SIGNOFF_JOBS_1) $(addprefix judge-,$(SIGNOFF_JUDGED_1))
 
-signoff-build-2.0:
+signoff-lane-2.0:
 	$(MAKE) -j 1 g1200-tile-final || { echo "make signoff: grade tile build failed"; exit 1; }
 	$(MAKE) -j 1 g1200-top-views || { echo "make signoff: grade tile views failed"; exit 1; }
 	$(MAKE) -j 1 g1200-top-gds || { echo "make signoff: grade top build failed"; exit 1; }
+	$(MAKE) -j $(SIGNOFF_JOBS_2) $(addprefix judge-,$(SIGNOFF_JUDGED_2))
 
 # Both releases' builds read the ECO's patched copy, which is made first so
 # that they never write it at once.
 signoff:
 	$(MAKE) -j 1 eco-source g1200-source || { echo "make signoff: patched sources failed"; exit 1; }
-	$(MAKE) -j 2 signoff-build-1.x signoff-build-2.0 || { echo "make signoff: a build failed"; exit 1; }
 	rm -rf $(SIGNOFF_VERDICTS)
-	$(MAKE) -j $(SIGNOFF_JOBS) $(addprefix judge-,$(SIGNOFF_JUDGED))
+	$(MAKE) -j 2 signoff-lane-1.x signoff-lane-2.0 || { echo "make signoff: a build failed"; exit 1; }
 	for step in $(SIGNOFF_JUDGED); do \
 	    cat $(SIGNOFF_VERDICTS)/$$step 2>/dev/null || echo "$$step FAIL"; \
 	done > $(SIGNOFF_RESULTS)
