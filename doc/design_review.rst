@@ -184,3 +184,9 @@ No.   Failing case                                      Severity  Fix           
       and release 1.x's configuration requires 0.355
       ns, so a copied configuration fails ``sdc``.
 ====  ================================================  ========  ================================================  ==================================
+
+The check of finding 11.4 failed on the grade's top run 1, whose tree,
+balanced to the grade's tiles, landed 14.1 ps early at SS (424.7 ps). Top
+run 2 puts one delay buffer between the clock port and the trunk (block
+specification, section 11.3), and the check passes at 446.7 ps at SS and
+274.8 ps at FF.
