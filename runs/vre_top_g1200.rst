@@ -199,3 +199,19 @@ That is the top's scan-in wire to each tile's first chain in functional
 mode, which the flat run times and passes. It is not a functional path, and
 the tile budget was kept.
 
+6. Release bars on the development layouts
+==========================================
+
+Ahead of the release run, ``signoff run --release`` was made on both
+grade levels' development layouts (the grade's tile run 1 and top run 2,
+built by commit ``e432b85``), each with its own ``--out``. Both passed::
+
+    SIGNOFF PASS vre_tile_g1200: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vre_top_g1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check passed against ``runs/signoff.csv`` (19 of 19 items on
+the tile, 22 of 22 on the top). Mutants were caught at 100% on both
+levels, and control mutants at 95% on the tile and 100% on the top. These
+runs are not the release run, which must rebuild both levels from a fresh
+clone, and they are recorded only as a trial of the bars.
+

@@ -210,13 +210,17 @@ grade levels beside release 1.x and judges them with their own checks,
 and `make handoff` writes release 2.0's views (`make handoff-1.1` and
 `make handoff-1.0` keep the earlier releases').
 
+The release bars (`signoff run --release`) pass on both grade levels'
+development layouts, as a trial ahead of the release run: 29 passed on
+the tile and 31 on the top, with the record check passing against
+`runs/signoff.csv` (`runs/vre_top_g1200.rst`, section 6). The figures
+above are those of the development build, current at commit `e432b85`
+(grade tile run 1 and grade top run 2).
+
 Open, and stated so:
 
 - The release run of release 2.0 (one `make signoff` on a fresh clone,
-  then `signoff run --release` on both grade levels) has not been made,
-  and the `--release` bars have not been run on either grade level. The
-  figures above are from the development build of the commit that
-  records them.
+  then `signoff run --release` on both grade levels) has not been made.
 - The tile's hold margin at FF is 3.4 ps, on inputs from the spine's
   registers that the tile times against a zero minimum; flat hold at FF
   is +5.2 ps, on `stall` into its port register.
