@@ -233,12 +233,13 @@ SIGNOFF_JUDGED   = $(SIGNOFF_JUDGED_1) $(SIGNOFF_JUDGED_2)
 # run side by side, and their builds take eight threads each, the count at
 # which the runs were made, since a run repeats exactly only at the same
 # count. Most stages keep one thread busy and only detailed routing takes
-# all eight. Release 2.0's builds end first, so its lane judges one step
-# at a time beside release 1.x's builds, and release 1.x's lane two at a
-# time. Each judging step takes four threads, so that the lanes keep the
-# machine's 15 cores busy without crowding them.
-SIGNOFF_JOBS_1  ?= 2
-SIGNOFF_JOBS_2  ?= 1
+# all eight. Release 2.0's builds end about 40 minutes first, so its lane
+# starts judging beside release 1.x's ECO build. Each judging step is
+# given four threads, but most of a whole run keeps one or two busy: with
+# a build and three steps beside it the load stayed between 6 and 12. The
+# lanes therefore judge three (1.x) and two (2.0) steps at a time.
+SIGNOFF_JOBS_1  ?= 3
+SIGNOFF_JOBS_2  ?= 2
 SIGNOFF_THREADS ?= 4
 
 .PHONY: top-signoff eco-signoff eco-checks eco-flat-timing eco-clock-insertion eco-four-state signoff

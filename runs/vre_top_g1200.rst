@@ -215,3 +215,39 @@ levels, and control mutants at 95% on the tile and 100% on the top. These
 runs are not the release run, which must rebuild both levels from a fresh
 clone, and they are recorded only as a trial of the bars.
 
+7. Rehearsal of make signoff
+============================
+
+``make signoff`` with both releases' lanes was started on a fresh clone of
+commit ``e299d0a`` with an empty ``build/`` under ``/var/cache`` at 00:25,
+as a rehearsal of the release run. It was stopped with the session, at
+about 03:50, while release 1.x's lane was still judging, so it is no
+release run. Its grade levels came out file for file as the development
+build: the final netlists of the grade's tile and top are equal to tile
+run 1's and top run 2's, and both whole runs ended SIGNOFF PASS with every
+figure of the development runs (setup +10.0 and +21.2 ps, hold +3.4 and
++12.5 ps, mean arrival 446.7 ps).
+
+The step times below are read from the log and the files' times. Until
+01:18 the release-bar trials of section 6 ran beside it, which slowed the
+tiles.
+
+=====================================  ===============  ===============================
+Step                                   Time             Result
+=====================================  ===============  ===============================
+Both tiles, RTL to GDS, side by side   00:25 to 00:54   0 router markers
+Tile views of both releases            00:54 to 00:55   one corner a session
+Both tops, RTL to GDS, side by side    00:55 to 02:11   grade 02:07, release 1.0 02:11
+ECO of release 1.1                     02:11 to 02:47
+Grade tile's whole run                 02:07 to 02:30   SIGNOFF PASS
+Grade top's whole run                  02:30 to 03:27   SIGNOFF PASS
+Release 1.x's judging, two at a time   from 02:47       tile-signoff, flat-timing,
+                                                        tile-checks, top-checks and
+                                                        eco-checks PASS by 03:37
+=====================================  ===============  ===============================
+
+The grade's lane judged one step at a time and release 1.x's two at a
+time, and the load stayed between 6 and 12 on the 15 cores. From this
+rehearsal the lanes now judge two (2.0) and three (1.x) steps at a time,
+which should bring the whole run to about four hours.
+

@@ -220,7 +220,11 @@ above are those of the development build, current at commit `e432b85`
 Open, and stated so:
 
 - The release run of release 2.0 (one `make signoff` on a fresh clone,
-  then `signoff run --release` on both grade levels) has not been made.
+  then `signoff run --release` on both grade levels) has not been made. A
+  rehearsal of `make signoff` on a fresh clone rebuilt both grade levels
+  file for file and passed both grade whole runs before it was stopped
+  (`runs/vre_top_g1200.rst`, section 7), and it is expected to take about
+  four hours.
 - The tile's hold margin at FF is 3.4 ps, on inputs from the spine's
   registers that the tile times against a zero minimum; flat hold at FF
   is +5.2 ps, on `stall` into its port register.
