@@ -495,8 +495,11 @@ Release 2.0 runs ``clk_core`` at 833 ps (1.2 GHz) with the function of
 release 1.1, for a cluster whose memory interface runs at 9.6 Gb/s. Both
 levels were built again from release 1.1's sources on release 1.x's
 floorplan (block specification, section 11): the grade's tile run 1 and
-top run 2 in the run records. Release 2.0 has not yet had its release run,
-so its figures are those of these development runs.
+top run 2 in the run records. Its release run (grade tile run 2 and top
+run 3), one ``make signoff`` on a fresh clone of commit ``87736f7``,
+rebuilt both levels file for file and gave every figure of those runs
+again, and both levels passed the release bars. The figures below name
+the development runs, whose layouts are the release run's.
 
 9.1 What stays the same
 -----------------------
@@ -569,7 +572,7 @@ than this average.
 ``make handoff`` writes the views of release 2.0 into ``build/handoff`` by
 the methods of section 7, with the same file and library names as release
 1.x, from the grade's tile run 1 and top run 2. On those layouts the check
-passed with 18 files. The Liberty views are timed at the same corners, with
+passed with 18 files, and so it did on the release run's. The Liberty views are timed at the same corners, with
 ``clk_core`` at 833 ps in the views' SDC, and the mode SDCs give 833 ps in
 ``func``. The tile's LEF differs from release 1.x's only in the west edge of
 nine obstruction rectangles (x = 0.139 um against 0.216 um), which are

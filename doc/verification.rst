@@ -541,3 +541,35 @@ The draw of that run placed no mutant in the ``LATE_PAIR`` logic itself, so
 the faults of section 8.2 were run by hand to show that the new cases reach
 it. They are not among the project's checks. The same whole run passed the
 12 runs at gate level on the synthesized and the final netlist (24 of 24).
+
+9. Release 2.0
+==============
+
+The 1.2 GHz grade (block specification, section 11) changes no RTL: its
+sources are release 1.1's patched copy with the grade's patches, of which
+there are none, and it is judged by release 1.1's testbench, unit
+testbench and model as they stand (sections 1 to 8). Its throughput
+figure is the bench's 16 pairs a cycle at the 833 ps period, 19.208 G
+pairs/s.
+
+The figures below come from the release run of release 2.0 (run record
+"Top of the 1.2 GHz grade", section 8), from the grade's whole runs and from
+``signoff run --release`` on both grade levels.
+
+=================================  ===================================  ===================================
+Check                              Tile (``vre_tile_g1200``)            Top (``vre_top_g1200``)
+=================================  ===================================  ===================================
+bench items                        15 of 15 pass                        16 of 16 pass
+runs at gate level                 24 of 24 pass                        24 of 24 pass
+lines of the RTL                   73 of 73 covered                     201 of 201 covered
+branches of the RTL                12 of 12 covered                     46 of 46 covered
+mutants, all modules               30 of 30 caught                      30 of 30 caught
+mutants, control logic             20 of 20 in the whole run; 19 of     20 of 20 caught
+                                   20 under the release bars
+=================================  ===================================  ===================================
+
+Under the release bars the tile's own testbench does not count, and the
+tile's control survivor is the one of release 1.0 and 1.1: mutant 107, the
+reset branch of ``value_ovf`` in word 13, which shows only after 2^23
+pairs on one lane (section 5). Four-state after reset was checked on the
+grade's sources (``make g1200-four-state``) and passed.

@@ -41,6 +41,8 @@ g1200 measure          timing only     -30.8     -5,166.7  +9.7       not run   
 vre_tile_g1200 1       GDS             +10.0     0         +3.4       0         0              2,903.5
 vre_top_g1200 1        GDS             +17.4     0         +16.0      0         0              3,258.6
 vre_top_g1200 2        GDS, sign-off   +21.2     0         +12.5      0         0              3,260.3
+vre_tile_g1200 2       GDS, release    +10.0     0         +3.4       0         0              2,903.5
+vre_top_g1200 3        GDS, release    +21.2     0         +12.5      0         0              3,260.3
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -85,4 +87,10 @@ on the ECO top (``vre_top_eco.rst``, section 9).
 
 The grade's rows are at 833 ps: ``g1200 measure`` is release 1.1 timed
 flat at that period (``vre_g1200_measure.rst``), and the grade's tile and
-top runs are in ``vre_tile_g1200.rst`` and ``vre_top_g1200.rst``.
+top runs are in ``vre_tile_g1200.rst`` and ``vre_top_g1200.rst``. Tile
+run 2 and top run 3 are the release run of release 2.0, one ``make
+signoff`` from a clean clone of commit ``87736f7``: it rebuilt both grade
+levels with the files of tile run 1 and top run 2, rebuilt release 1.0 and
+the ECO of release 1.1 beside them, passed every whole sign-off run and
+own check of the three releases and their hand-off checks, and passed the
+release bars on both grade levels (``vre_top_g1200.rst``, section 8).

@@ -133,3 +133,22 @@ The hold margin at FF is thin on the inputs from the spine's registers
 (``rst_core``, ``group_en``), which the tile times against a zero minimum.
 In flat timing those inputs arrive through the top's wires and registers,
 so the flat figures of the grade's top are the judge of them.
+
+4. Run 2: release run
+=====================
+
+Tile run 2 is the grade's tile in the release run of release 2.0 (record
+"Top of the 1.2 GHz grade", section 8), one ``make signoff`` on a fresh
+clone of commit ``87736f7``. It took 24 minutes from RTL to GDS at 8
+threads (03:58 to 04:22), beside release 1.0's tile, and its final
+netlist and DEF (but for the date line) are equal to run 1's. Its whole
+run and its release bars ended::
+
+    SIGNOFF PASS vre_tile_g1200: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+with every figure of run 1: setup +10.0 ps at SS, hold +3.4 ps at FF,
+power 5.77 mW, cell area 2,903.5 um2, SLVT 20.17%, gated flops 99.07%,
+all four chains shifting. The whole run counts 29 checks where run 1
+counted 28, since its record check compared the figures that run 1 wrote.
+The floorplan check on its placed database and the starting utilization
+check (58.01%, window 56.27 to 59.75%) passed.

@@ -251,3 +251,222 @@ time, and the load stayed between 6 and 12 on the 15 cores. From this
 rehearsal the lanes now judge two (2.0) and three (1.x) steps at a time,
 which should bring the whole run to about four hours.
 
+
+8. Release run of release 2.0
+=============================
+
+The release run of release 2.0 is one ``make signoff`` on a fresh clone of
+commit ``87736f7`` with an empty ``build/`` linked under ``/var/cache``,
+8 threads for every build step (``NUM_CORES``), the judging steps at 4
+threads each (release 1.x's three at a time, the grade's two at a time),
+from 03:58 to 07:43 (3 h 44 min). The grade's tile in this run is tile run 2
+and its top is top run 3 in the table of runs. Its log ends::
+
+    tile-signoff PASS
+    top-signoff PASS
+    eco-signoff PASS
+    flat-timing PASS
+    clock-insertion PASS
+    eco-flat-timing PASS
+    eco-clock-insertion PASS
+    tile-checks PASS
+    top-checks PASS
+    eco-checks PASS
+    four-state PASS
+    eco-four-state PASS
+    g1200-tile-signoff PASS
+    g1200-top-signoff PASS
+    g1200-flat-timing PASS
+    g1200-clock-insertion PASS
+    g1200-tile-checks PASS
+    g1200-top-checks PASS
+    g1200-four-state PASS
+    g1200-tile-check PASS
+    g1200-tile-start-area PASS
+    g1200-top-start-area PASS
+    vre_tile: 126 clock-to-output arcs at the lightest load, SS 261.6 to 370.2 ps, FF 147.2 to 202.5 ps, median SS/FF 1.78
+    vre_top: 360 clock-to-output arcs at the lightest load, SS 224.8 to 865.6 ps, FF 128.0 to 509.7 ps, median SS/FF 1.68
+    manifest: 18 files in .../build/handoff/manifest.sha256
+    HANDOFF PASS
+    vre_tile: 126 clock-to-output arcs at the lightest load, SS 256.6 to 380.6 ps, FF 143.9 to 206.6 ps, median SS/FF 1.79
+    vre_top: 360 clock-to-output arcs at the lightest load, SS 247.8 to 870.2 ps, FF 145.3 to 497.3 ps, median SS/FF 1.68
+    manifest: 18 files in .../build/handoff_1.1/manifest.sha256
+    HANDOFF PASS
+    vre_tile: 126 clock-to-output arcs at the lightest load, SS 256.6 to 380.6 ps, FF 143.9 to 206.6 ps, median SS/FF 1.79
+    vre_top: 360 clock-to-output arcs at the lightest load, SS 247.4 to 866.0 ps, FF 144.6 to 496.8 ps, median SS/FF 1.68
+    manifest: 18 files in .../build/handoff_1.0/manifest.sha256
+    HANDOFF PASS
+    make signoff: every step passed
+
+The first hand-off lines are those of release 2.0, the second those of
+release 1.1 and the third those of release 1.0.
+
+8.1 Step times
+--------------
+
+The times are read from the log and from the times of the files that each
+step wrote. The two lanes (release 1.x, release 2.0) ran side by side, and
+the release bars of section 8.3 ran beside them from 04:29.
+
+=====================================  ===============  ===============================
+Step                                   Time             Result
+=====================================  ===============  ===============================
+Both tiles, RTL to GDS, side by side   03:58 to 04:22   0 router markers
+Tile views of both releases            04:22 to 04:23   one corner a session
+Both tops, RTL to GDS, side by side    04:23 to 05:35   grade 05:30, release 1.0 05:35
+ECO of release 1.1                     05:35 to 06:12
+Grade's judging, two at a time         05:30 to 06:59   10 of 10 pass; the tile's whole
+                                                        run 26 minutes, the top's 49
+Release 1.x's judging, three at a      06:12 to 07:37   12 of 12 pass; the tops' whole
+time                                                    runs waited for the tile's (to
+                                                        06:38), then took 56 (base)
+                                                        and 59 (ECO) minutes
+Hand-off views of three releases       07:37 to 07:43   HANDOFF PASS, 18 files each
+=====================================  ===============  ===============================
+
+8.2 Same layouts as the development build
+-----------------------------------------
+
+The release run rebuilt both grade levels file for file: the final
+netlists of the grade's tile and top are equal to tile run 1's and top
+run 2's, and so are their DEF but for the date line. The top's tree stage
+again put one delay buffer ahead of the trunk (``post_cts: mean arrival at
+the top's flops 445.8 ps, 427.2 ps before 1 trunk delay buffers (at least
+433.6 ps)``). The flat timing reports of both modes and corners equal the
+development build's but for the file names in their headers, and the
+clock reports are equal. Every figure of the whole runs and own checks
+came out as in tile run 1 and top run 2 (sections 4 and 5):
+
+- ``vre_tile_g1200``: ``SIGNOFF PASS vre_tile_g1200: 29 passed; not
+  applicable: macros, antenna, rebuilt, levels, faults``. Setup +10.0 ps
+  at SS, hold +3.4 ps at FF, 5.77 mW, IR 0.15% VDD and 0.18% VSS, cell
+  area 2,903.5 um2. The record check, not applicable in run 1 where it
+  wrote the figures, passed against ``runs/signoff.csv``.
+- ``vre_top_g1200``: ``SIGNOFF PASS vre_top_g1200: 31 passed; not
+  applicable: antenna, rebuilt, faults``, the record check among them.
+  Setup +21.2 ps at SS, hold +12.5 ps at FF, 19.208 G pairs/s, 96.46 mW,
+  IR 0.87% VDD and 0.94% VSS, mean arrival at the port registers 446.7 ps
+  at SS and 274.8 ps at FF, port-register skew 25.9 ps (limit 41.65 ps),
+  clock-pin slew at TT 58.3 ps at worst (limit 60 ps, on
+  ``u_status.late_pair[1]``), 0 of 25,404 nets open, 0 router
+  violations, frozen pins, pin order and outline 0 changes each.
+- Own checks: flat timing func SS +9.6/+18.6 ps, func FF +169.4/+5.2 ps,
+  shift SS +310.2/+29.3 ps, shift FF +513.7/+7.5 ps; insertion 376.6 to
+  530.4 ps at SS and 235.0 to 325.8 ps at FF; skew 45.6 and 32.2 ps; mean
+  arrival 446.7 ps (+7.9 ps on release 1.x's) and 274.8 ps (+4.9 ps);
+  SLVT 20.17% (tile), 5.96% (top's own cells, 1,340 of 22,498) and
+  19.28% (whole block); gated tile flops 99.07%; spine 67.0%; all 72
+  chains shift (tile chains 590 to 591 flops, top 448 to 456 and 75);
+  four-state passes on the grade's sources; the tile's floorplan check
+  passes; starting utilization 58.01% (tile, window 56.27 to 59.75%) and
+  55.53% (spine, window 55.41 to 58.84%).
+
+Release 1.x, rebuilt in the same run, ended as in its own release run
+(record "Release 1.1 ECO on the released top", section 9): ``SIGNOFF PASS
+vre_tile: 28 passed``, ``SIGNOFF PASS vre_top: 30 passed`` and ``SIGNOFF
+PASS vre_top_eco: 31 passed``, with all 12 of its judging steps passed.
+
+The views of release 2.0 in ``build/handoff`` are equal to those written
+from the development build, except the date records of the GDS and the
+SPEF and the order of the two clocks' arcs on the reset pins in the top's
+SS and TT Liberty views (equal once their lines are sorted).
+
+8.3 Release bars
+----------------
+
+The release bars ran on the same layouts, each with its own ``--out``,
+beside ``make signoff``. The tile's started once its layout was written
+(04:29 to 04:46, 4 threads, 16 minutes)::
+
+    SIGNOFF PASS vre_tile_g1200: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The top's started once the grade tile's whole run had written its report,
+which the top's ``power``, ``ir`` and ``levels`` checks read (05:57 to
+06:37, 6 threads, 40 minutes)::
+
+    SIGNOFF PASS vre_top_g1200: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check passed on both (19 of 19 items on the tile, 22 of 22 on
+the top, against ``runs/signoff.csv``). Coverage was 100% of lines and
+branches on both levels (73 and 12 items in the tile, 201 and 46 in the
+top). The mutants were caught at 100% (30 of 30) on both levels, and the
+control mutants at 95% on the tile (19 of 20, by the top's bench, as a
+release counts; the survivor is mutant 107, the reset branch of
+``value_ovf`` in word 13, as at release 1.0 and 1.1) and at 100% (20 of
+20) on the top. DRC ran on 36 of the tile's 56 windows and on 192 of the
+top's 960 windows, and passed; the markers in the classes that stock
+blocks break too (10,666 and 190,492) are not judged.
+
+8.4 Worst paths in functional mode
+----------------------------------
+
+The three worst setup paths at SS and the three worst hold paths at FF of
+each grade level's whole run in this release run, printed by
+``scripts/worst_paths.py`` from the sign-off command's path reports
+(``make worst-paths``). Times are in ps; the clock arrivals count from the
+clock's edge, the input delay is the port budget of an input, and the data
+path runs from the launch point. The tables are equal to those of the
+development runs.
+
+The grade's tile (``vre_tile_g1200``), setup at SS:
+
+    =====  ==========================  ===================  ========  ============  ===========  =============  =========  =====  =======
+    Slack  Start point                 End point            Group     Launch clock  Input delay  Capture clock  Data path  Cells  Library
+    =====  ==========================  ===================  ========  ============  ===========  =============  =========  =====  =======
+    +10.0  control.drop_pulse$_DFF_P_  drop_pulse           clk_core  193.4         0.0          189.4          124.0      2      none
+    +17.3  bcast_eos                   atom_gate.icg_leaf2  clk_core  189.4         610.0        132.9          71.6       3      -52.6
+    +18.4  bcast_eos                   atom_gate.icg_leaf3  clk_core  189.4         610.0        132.7          70.4       3      -52.5
+    =====  ==========================  ===================  ========  ============  ===========  =============  =========  =====  =======
+
+The first is the drop flag's flop to its output port ``drop_pulse``,
+through two cells, with 670 ps of the period left outside the tile by the
+port's budget. The next two are the end-of-step broadcast into the enables of the
+atom gates' clock gates: the port's budget of 610 ps, then three cells
+and the gate's setup of 52.6 ps.
+
+The tile, hold at FF:
+
+    =====  ===========  ===============================  ========  ============  ===========  =============  =========  =====  =======
+    Slack  Start point  End point                        Group     Launch clock  Input delay  Capture clock  Data path  Cells  Library
+    =====  ===========  ===============================  ========  ============  ===========  =============  =========  =====  =======
+    +3.4   rst_core     control.reset$_DFF_P_            clk_core  94.6          0.0          115.7          39.5       4      7.1
+    +4.4   group_en[3]  control.group_enable[3]$_DFF_P_  clk_core  94.6          0.0          114.0          38.7       4      6.9
+    +4.5   group_en[2]  control.group_enable[2]$_DFF_P_  clk_core  94.6          0.0          114.3          39.0       4      6.9
+    =====  ===========  ===============================  ========  ============  ===========  =============  =========  =====  =======
+
+All three are inputs from the spine's registers (``rst_core``,
+``group_en``) into their first registers, timed against a minimum input
+delay of zero from the tile's clock pin, whose capture clocks arrive
+19 to 21 ps after it. In flat timing these inputs come through the top's
+registers and wires, and the flat hold figure at FF (+5.2 ps) covers
+them.
+
+The grade's top (``vre_top_g1200``), setup at SS:
+
+    =====  ==========================================  =====================================  ========  ============  ===========  =============  =========  =====  =======
+    Slack  Start point                                 End point                              Group     Launch clock  Input delay  Capture clock  Data path  Cells  Library
+    =====  ==========================================  =====================================  ========  ============  ===========  =============  =========  =====  =======
+    +21.2  u_result_buffer.read_index[4]$_SDFFE_PN0P_  u_result_buffer.total_out[44]$_DFF_P_  clk_core  481.5         0.0          399.7          701.3      7      -22.9
+    +21.9  u_result_buffer.read_index[4]$_SDFFE_PN0P_  u_result_buffer.total_out[43]$_DFF_P_  clk_core  481.5         0.0          400.2          699.8      7      -24.1
+    +23.5  u_result_buffer.read_index[1]$_SDFFE_PN0P_  u_result_buffer.total_out[21]$_DFF_P_  clk_core  482.9         0.0          400.2          666.3      10     -54.7
+    =====  ==========================================  =====================================  ========  ============  ===========  =============  =========  =====  =======
+
+All three are the result buffer's read: the read index into the
+24-entry select and the output total, 7 to 10 cells, with the capture
+register's clock 82 ps earlier than the index register's.
+
+The top, hold at FF:
+
+    =====  ================  ===============================================================  ========  ============  ===========  =============  =========  =====  =======
+    Slack  Start point       End point                                                        Group     Launch clock  Input delay  Capture clock  Data path  Cells  Library
+    =====  ================  ===============================================================  ========  ============  ===========  =============  =========  =====  =======
+    +12.5  g_lane[3].u_tile  u_adder_tree.g_level1[2].g_present.u_adder.sum_data[56]$_DFF_P_  clk_core  151.8         0.0          292.3          160.8      3      4.1
+    +13.5  stall             u_port_registers.tile_stall$_DFF_P_                              clk_core  256.5         0.0          288.4          56.5       2      3.1
+    +14.5  g_lane[3].u_tile  u_adder_tree.g_level1[2].g_present.u_adder.sum_data[0]$_DFF_P_   clk_core  151.8         0.0          292.4          163.5      2      4.6
+    =====  ================  ===============================================================  ========  ============  ===========  =============  =========  =====  =======
+
+The first and third are a tile's sum output into the first level of the
+adder tree, 160.8 and 163.5 ps from the tile's clock pin, the tile's
+clock-to-output included (three and two cells); the
+second is ``stall`` into its port register, whose minimum input delay of
+zero counts from the reference register of the SDC.

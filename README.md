@@ -1,25 +1,28 @@
 # Olavarria-VRE
 
 Olavarria-VRE is the pair virial reduction engine of a molecular-dynamics
-accelerator, implemented in ASAP7 at 1.125 GHz (889 ps). Each of its 16
+accelerator, implemented in ASAP7 at 1.125 GHz (889 ps, releases 1.0 and
+1.1) and at 1.2 GHz (833 ps, release 2.0). Each of its 16
 identical tiles (`vre_tile`) takes one pair a cycle, forms the minimum-image
 displacement, multiplies it by the pair force and adds the six virial
 products exactly into 24 accumulators of 56 bits (four pressure-coupling
 groups). At the end of a step the top (`vre_top`) sums the tiles through a
 pipelined adder tree into 60-bit totals and streams them on a valid/ready
 link. The control port is APB on its own 100 MHz clock. The block has no
-macro and no SRAM. Throughput is 16 pairs a cycle, 18.0 G pairs/s.
+macro and no SRAM. Throughput is 16 pairs a cycle: 18.0 G pairs/s at
+1.125 GHz and 19.2 G pairs/s at 1.2 GHz.
 
 ![Top as released (run 10): 16 tiles in four rows, the spine between rows 2 and 3](runs/vre_top_route.png)
 
-The current release is 1.1 (section Release 1.1 below): release 1.0's tile
-and top with the late-pair status added to the top as an ECO, built and
-signed off by its release run, ECO run 2, from commit `486e4ed`. The
-results table that follows is that of release 1.0, whose figures release
-1.1 keeps except where its own table says otherwise. A 1.2 GHz grade
-(833 ps), to become release 2.0, passes sign-off at both levels on the
-development build but has not had its release run (section 1.2 GHz grade
-below).
+The current release is 2.0 (section Release 2.0 below): release 1.1's
+function at 1.2 GHz on release 1.x's outlines, pins, pin order and clock
+arrival, so that it drops into the cluster in place of release 1.x. It was
+built and signed off by its release run from commit `87736f7`. Release
+1.1 (section Release 1.1), release 1.0's tile and top with the late-pair
+status added to the top as an ECO at 1.125 GHz, stays available, and so
+does release 1.0. The results table that follows is that of release 1.0,
+whose figures release 1.1 keeps except where its own table says
+otherwise; release 2.0 has a table of its own.
 
 ## Results
 
@@ -171,66 +174,100 @@ Open at release 1.1, and stated so:
   section 8.2), but they are not among the project's checks.
 - Everything listed open for release 1.0 above stays open.
 
-## 1.2 GHz grade (release 2.0, not yet released)
+## Release 2.0
 
-The grade implements release 1.1's function at 833 ps (1.2 GHz, 19.2 G
-pairs/s) at both levels, as a drop-in for release 1.x: the same outlines,
-pins, pin order and port budgets in picoseconds, and the mean clock
-arrival at the top's registers within 10 ps of release 1.x's (block
-specification, section 11; design review, section 5; integration notes,
-section 9). Its levels are `vre_tile_g1200` and `vre_top_g1200`, built
-from release 1.1's sources with the grade's patches in `g1200/` (none are
-needed), on a floorplan read from release 1.x's layout (`g1200/start`,
-written by `flow/common/write_start.tcl`). Both levels end SIGNOFF PASS
-on the development build, but the release run of release 2.0 has not been
-made, so it is not released.
+Release 2.0 is the 1.2 GHz grade: release 1.1's function at 833 ps
+(1.2 GHz, 19.2 G pairs/s) at both levels, as a drop-in for release 1.x.
+It keeps the outlines, pins, pin order and port budgets in picoseconds of
+release 1.x, and the mean clock arrival at the top's registers within
+10 ps of release 1.x's (block specification, section 11; design review,
+section 5; integration notes, section 9). Its levels are `vre_tile_g1200`
+and `vre_top_g1200`, built from release 1.1's sources with the grade's
+patches in `g1200/` (none are needed), on a floorplan read from release
+1.x's layout (`g1200/start`, written by `flow/common/write_start.tcl`).
+The RTL, the register map with `INFO` revision 1 and the testbench are
+release 1.1's. What changed is the period in `func`, the layouts of both
+levels built again at 833 ps, one delay buffer ahead of the top's clock
+trunk (which keeps the mean arrival), and the two budgets that are shares
+of the period (the scan ports' functional budget, 333.2 ps, and the reset
+wires', 833 ps).
+
+Release 2.0 is the layout of commit `87736f7` as built by its release run,
+grade tile run 2 and grade top run 3 (`runs/vre_top_g1200.rst`, section
+8): one `make signoff` on a fresh clone with an empty `build/`, 8 threads
+for the builds and the judging steps at 4 threads (release 1.x's three at
+a time, the grade's two), which rebuilt release 1.0 at both levels, the
+ECO of release 1.1 and both grade levels, judged every whole run and own
+check of the three releases and wrote the views of all three; then
+`signoff run --release` on both grade levels, each with its own `--out`.
+The `make signoff` took 3 h 44 min and ended with all 22 judging steps
+passed and all three hand-off checks passed, and the release bars gave
+**SIGNOFF PASS** on the grade's tile (29 passed) and top (31 passed), with
+the record check passing against `runs/signoff.csv`. Both grade levels
+came out file for file as the development runs, grade tile run 1 and top
+run 2 (equal final netlists, and DEF but for the date line), and every
+figure of theirs again. In the same `make signoff`, `vre_tile`, `vre_top`
+and `vre_top_eco` ended SIGNOFF PASS (28, 30 and 31 passed, as in release
+1.1's release run). The commits after
+`87736f7` change only documents and run records.
+
+![Release 2.0: the grade's top (drawn from grade top run 2's database, which the release run rebuilt file for file)](runs/vre_top_g1200_route.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile, whole sign-off | SIGNOFF PASS | PASS, 28 passed; setup +10.0 ps at SS, hold +3.4 ps at FF | grade tile run 1 |
-| Top, whole sign-off | SIGNOFF PASS | PASS, 30 passed; setup +21.2 ps at SS, hold +12.5 ps at FF | grade top run 2 |
-| Throughput | 19.2 G pairs/s | 19.208 G pairs/s | grade top run 2 |
-| Outline, pins, pin order | release 1.x's | held at both levels (`frozen`) | tile run 1, top run 2 |
-| Flat timing at 833 ps, func and shift, SS and FF | met | func +9.6 / +169.4 ps setup, +18.6 / +5.2 ps hold; shift +310.2 / +513.7 ps setup, +29.3 / +7.5 ps hold | grade top run 2, flat |
-| Mean arrival at the top's registers | within 10 ps of 438.8 ps (SS) and 269.9 ps (FF) | 446.7 ps (+7.9) and 274.8 ps (+4.9) | grade top run 2, flat and `clocks` |
-| Insertion, skew across the tiles | 595 ps, 100 ps | 376.6 to 530.4 ps, 45.6 ps at SS; 235.0 to 325.8 ps, 32.2 ps at FF | grade top run 2, flat |
-| Starting utilization | release 1.x's plus at most 3% | tile 58.01%, spine 55.53% | grade tile run 1, top synthesis |
-| SLVT share | 35% | 20.17% (tile), 5.96% (top's own cells), 19.28% (whole block) | tile run 1, top run 2 |
-| Gated tile flops | 85% | 99.07% | grade tile run 1 |
-| Scan shift, every chain | all shift | 72 of 72 | grade top run 2 |
-| Four-state after reset | no unknown control output | pass | grade sources |
-| Static IR drop | 0.5% tile, 1.5% top | 0.18%; 0.87% VDD, 0.94% VSS | tile run 1, top run 2 |
-| Power at TT, workload | as stated | 96.46 mW | grade top run 2 |
+| Tile, whole sign-off | SIGNOFF PASS | PASS, 29 passed, in the whole run and with `--release`; setup +10.0 ps at SS, hold +3.4 ps at FF | release run (tile run 2) |
+| Top, whole sign-off | SIGNOFF PASS | PASS, 31 passed, in the whole run and with `--release`; setup +21.2 ps at SS, hold +12.5 ps at FF | release run (top run 3) |
+| Release 1.x in the same `make signoff` | SIGNOFF PASS | `vre_tile`, `vre_top`, `vre_top_eco`: PASS, 28, 30 and 31 passed | release run |
+| Function, bit-exact totals | every total exact | 16 of 16 bench items (top), 15 of 15 (tile); gate level 24 of 24 at each level | release run |
+| Line and branch coverage; mutants, all and control | 90%; 85%, 70% | 100% and 100%; 100% and 100% (top), 100% and 95% (tile, by the top's bench, as a release counts) | release run, `--release` |
+| Throughput | 19.2 G pairs/s | 19.208 G pairs/s | release run (top run 3) |
+| Outline, pins, pin order | release 1.x's | held at both levels (`frozen`) | release run |
+| Flat timing at 833 ps, func and shift, SS and FF | met | func +9.6 / +169.4 ps setup, +18.6 / +5.2 ps hold; shift +310.2 / +513.7 ps setup, +29.3 / +7.5 ps hold | release run, flat |
+| Mean arrival at the top's registers | within 10 ps of 438.8 ps (SS) and 269.9 ps (FF) | 446.7 ps (+7.9) and 274.8 ps (+4.9) | release run, flat and `clocks` |
+| Insertion, skew across the tiles | 595 ps, 100 ps | 376.6 to 530.4 ps, 45.6 ps at SS; 235.0 to 325.8 ps, 32.2 ps at FF | release run, flat |
+| Port budgets (lanes 400, broadcast 445, stall 485, result 355, busy 445 ps; APB 4.0 ns) | as stated | all in the mode SDCs; the sdc check passes (21 of 21) | release run (top run 3) |
+| Starting utilization | release 1.x's plus at most 3% | tile 58.01%, spine 55.53% | release run, start-area checks |
+| Spine utilization after routing (own window) | 56 to 70% | 67.0% | release run |
+| SLVT share | 35% | 20.17% (tile), 5.96% (top's own cells), 19.28% (whole block) | release run |
+| Gated tile flops | 85% | 99.07% | release run |
+| Scan shift, every chain | all shift | 72 of 72 | release run |
+| Four-state after reset | no unknown control output | pass | release run, grade sources |
+| Static IR drop | 0.5% tile, 1.5% top | 0.18%; 0.87% VDD, 0.94% VSS | release run |
+| Power at TT, workload | as stated | 96.46 mW | release run (top run 3) |
+| Clock-pin slew at TT; port-register skew | 60 ps; 41.65 ps | 58.3 ps at worst (`u_status.late_pair[1]`); 25.9 ps | release run (top run 3) |
+| DRC, routing, LVS | clean | clean in the default draw (10,666 and 190,492 stock markers not judged), 0 router markers, LVS pass | release run |
+
+The worst paths of each grade level are listed in the grade top's run
+record, section 8.4: at SS the tile's worst setup path is the
+`drop_pulse` flop to its port and the top's three are the result buffer's
+read select into `total_out`; at FF the tile's worst hold paths are the
+inputs from the spine's registers (`rst_core`, `group_en`), which the tile
+times against a zero minimum, and the top's are the tiles' outputs into
+the adder tree and `stall` into its port register.
 
 Records: `runs/vre_g1200_measure.rst` (release 1.1 timed at 833 ps, each
 level and flat), `runs/vre_tile_g1200.rst` and `runs/vre_top_g1200.rst`.
 Top run 2 put one delay buffer ahead of the clock trunk, since run 1's
-tree landed 14.1 ps early (424.7 ps at SS). `make signoff` now builds both
-grade levels beside release 1.x and judges them with their own checks,
-and `make handoff` writes release 2.0's views (`make handoff-1.1` and
-`make handoff-1.0` keep the earlier releases').
+tree landed 14.1 ps early (424.7 ps at SS). `make handoff` writes release
+2.0's views (`make handoff-1.1` and `make handoff-1.0` keep the earlier
+releases').
 
-The release bars (`signoff run --release`) pass on both grade levels'
-development layouts, as a trial ahead of the release run: 29 passed on
-the tile and 31 on the top, with the record check passing against
-`runs/signoff.csv` (`runs/vre_top_g1200.rst`, section 6). The figures
-above are those of the development build, current at commit `e432b85`
-(grade tile run 1 and grade top run 2).
+Open at release 2.0, and stated so:
 
-Open, and stated so:
-
-- The release run of release 2.0 (one `make signoff` on a fresh clone,
-  then `signoff run --release` on both grade levels) has not been made. A
-  rehearsal of `make signoff` on a fresh clone rebuilt both grade levels
-  file for file and passed both grade whole runs before it was stopped
-  (`runs/vre_top_g1200.rst`, section 7), and it is expected to take about
-  four hours.
 - The tile's hold margin at FF is 3.4 ps, on inputs from the spine's
   registers that the tile times against a zero minimum; flat hold at FF
   is +5.2 ps, on `stall` into its port register.
+- The clock-pin slew at TT is 58.3 ps against the limit of 60 ps, on a
+  late-pair flop of the status block (`u_status.late_pair[1]`), the least
+  margin of the top's clock checks.
 - The scan inputs' functional tile budget (333.2 ps, 40%) is smaller than
   the 649.5 ps that the flat path outside the tile takes; flat timing of
   that path passes (+11.9 ps). It is not a functional path.
+- Everything listed open for release 1.0 and 1.1 above stays open: DRC is
+  judged on the drawn windows only, `scan_out` is not checked in
+  functional mode, the tile's control mutants stand at 19 of 20 under the
+  release bars, there is no LVS device extraction, the IR drop is static,
+  and no capture mode was timed.
 
 ## Tools
 
