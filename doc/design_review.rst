@@ -190,3 +190,47 @@ balanced to the grade's tiles, landed 14.1 ps early at SS (424.7 ps). Top
 run 2 puts one delay buffer between the clock port and the trunk (block
 specification, section 11.3), and the check passes at 446.7 ps at SS and
 274.8 ps at FF.
+
+6. Review of power and IR at the pair stream
+============================================
+
+The judgment of power and IR over the pair stream and release 2.1's grid
+(specification, section 12) were reviewed against the requirements, the
+plan's change, the new levels' limits, release 2.0's configurations, grids
+and testbench, and the command's help on power, IR, ``frozen`` and levels,
+for what makes the measurement mislead or the metal-only change fail. The
+findings are numbered as in the plan's section on the stream and listed
+below.
+
+====  ================================================  ========  ================================================  ==================================
+No.   Failing case                                      Severity  Fix                                               Covered by
+====  ================================================  ========  ================================================  ==================================
+12.1  ``base_layers`` forbids every added, resized or   high      Every clock net keeps its routes and new metal    ``frozen`` of both tops (no cell
+      moved cell, so a rerouted wire's cost cannot be             stays off their tracks. Release 2.1 adds metal    changed, nets rerouted);
+      won back, and release 2.0's margins are thin                only on M8 and M9, which carry no signal, and     flat timing at 833 and 889 ps in
+      (tile hold +3.4 ps, flat hold +5.2 ps, flat                 on M6 over the tiles on free tracks, clear of     both modes at SS and FF; the mean
+      setup +9.6 ps, clock-pin slew 58.3 of 60 ps,                every signal shape and via by the layer's         arrival at SS and FF; the slew at
+      mean arrival 2.1 ps inside its window).                     spacing (``flow/vre_top/pg_grid.py``), so no      TT; the margins before and after
+                                                                  net is rerouted.                                  (``runs/vre_top_pg.rst``)
+12.2  A top measured over the window whose              high      Each top's ``[[macro]]`` names the tile run at    the power checks' notes against
+      ``[[macro]]`` names the whole-run tile report               its own clock and window, judged first.           the tile reports, in the record's
+      counts each tile at 5.77 mW instead of about 15                                                               table of the tile power that each
+      mW and reads about 1.0% where the stream gives                                                                top counted
+      about 2.4%.
+12.3  A window from the first step's first pair to      medium    The monitor prints both FIGURE lines at every     ``scripts/stream_window.py`` on the
+      the last step's last pair is about a tenth drain            step's first and last taken pair; the command     benches of both clocks in CI (256
+      cycles, against 1 to 2% in the cluster.                     keeps the last values, so the window is the       pair edges) and on its bad input;
+                                                                  last step's stream.                               the record's power over the four
+                                                                                                                    steps beside the stream's
+12.4  A tile supply change with a top left on the       medium    A tile supply change is made with the top's: new  ``scripts/check_tile_vias.py`` on
+      old tile view or without new vias feeds new                 straps end short of the pin rows, the top reads   the top's final database in make
+      tile straps only through the tile's rails, while            the new tile LEF, and an M5 to M6 via sits at     signoff, and on its bad input in
+      both IR checks pass.                                        every crossing of a top M6 strap with a tile      CI; the top's ``macros`` check and
+                                                                  strap.                                            IR at both levels
+====  ================================================  ========  ================================================  ==================================
+
+Release 2.1 leaves the tile's supply as it is, since the tile's drop over
+the stream is 0.24% of its 0.5% share at both clocks, so finding 12.4 binds
+only the top's side: every new M6 strap of the top gets a via at each
+crossing with a tile strap of its net (the stage stops otherwise), and the
+via count passes on every one of the 448 tile straps.

@@ -875,3 +875,109 @@ reaches 433.6 ps. That is 438.8 ps, plus the 4.1 ps by which the routed
 mean read below the estimate, less half of the 18.6 ps that one BUFx2 adds
 there. One buffer was needed, and the routed mean is 446.7 ps at SS and
 274.8 ps at FF.
+
+12. Release 2.1: power and IR at the pair stream
+================================================
+
+12.1 Operating point
+--------------------
+
+Power and static IR drop are judged at the block's operating point, the
+pair stream: every lane takes a pair on every cycle, as it does in the
+cluster for thousands of cycles between the drains of a step. The
+testbench's ``workload`` run resets the block, writes the control port,
+sends four steps of 256 pairs a lane with their drains, and reads the
+registers back over APB; only 32% of it (1,024 of its cycles at 833 ps) is
+the stream. Releases 1.0 to 2.0 judged power and IR over that whole run,
+which understates the stream about 2.3 times.
+
+The window is printed by the testbench's monitor: ``FIGURE
+stream_from_ns`` at the edge that takes each step's first pairs and
+``FIGURE stream_to_ns`` at the edge that takes its last. Sign-off keeps
+each figure's last value, so the window is the last step's stream: 256
+edges that each take 16 pairs, 255 periods apart (212.4 ns at 833 ps,
+226.7 ns at 889 ps). The display lines are a patch on the frozen
+testbench (``stream/stream_tb.patch``), which make applies to copies of
+release 1.0's sources and of the late-pair sources (``make
+stream-source``); they change no stimulus and no check. The window is part
+of the locked limits of release 2.1's levels, and
+``scripts/stream_window.py`` reads it back from a run's log.
+
+Over the stream a tile draws 13.69 mW at 833 ps and 12.87 mW at 889 ps
+(5.77 mW over the whole run at 833 ps), and the block 222.95 mW at 833 ps
+(96.46 mW over the whole run). The split of the IR limit is unchanged:
+0.5% in the tile and 1.5% in the top, 2% a rail.
+
+12.2 Levels
+-----------
+
+Release 2.1 is release 2.0 with a power grid that holds the stream. One
+layout at each level serves the 1.2 GHz part and the 1.125 GHz part, so
+each is judged at both clocks:
+
+======================  =========  ============  ==========================================
+Level                   Module     ``clk_core``  Constraints
+======================  =========  ============  ==========================================
+``vre_tile_g1200_pg``   vre_tile   833 ps        the grade's tile constraints
+``vre_top_g1200_pg``    vre_top    833 ps        the grade's top constraints
+``vre_tile_g1125_pg``   vre_tile   889 ps        the grade's tile constraints at 889 ps
+                                                 (``constraints/vre_tile_g1125_func.sdc``)
+``vre_top_g1125_pg``    vre_top    889 ps        release 1.x's top constraints
+======================  =========  ============  ==========================================
+
+Each top's ``[[macro]]`` names the tile run at its own clock and window,
+which is judged first, because the top's power and IR count every tile at
+the power of that report, matched by the tile's GDS alone. Release 2.1's
+sources are the grade's with the stream window (``build/pg/source``).
+
+12.3 Grid
+---------
+
+The tile's drop over the stream is 0.24% at both clocks, within its 0.5%,
+so the tile is release 2.0's, unchanged. The top's was 2.03% (VDD) and
+2.21% (VSS) at 833 ps. Solving it again with one layer group made ideal
+at a time (``scripts/ir_split.py``) put it along the tiles' M5 straps, in
+M8, in the M7 straps and in M9 (run record, section 3). Sign-off's IR
+check draws each tile's current at the tile's centre line on every M5
+supply strap, 1.35 um from the nearest M6 strap of the top's tile grid.
+
+The change is made on release 2.0's routed top as a metal-only stage
+(``flow/vre_top/pg_grid.py``, ``make pg-top-gds``). No cell is added,
+removed, resized or moved, and no signal wire changes:
+
+======  =====================================================================
+Layer   Change
+======  =====================================================================
+M9      2 um straps added at 3 um pitch, nets alternating, in the free
+        columns between the bump landings and the full straps (27 straps,
+        each a supply pin like the grid build's)
+M8      rebuilt: 2 um straps every 3 um, nets alternating (48 a net in place
+        of 29), with a cut array at every crossing with an M7 strap of its
+        net and under every M9 strap and landing strip of its net
+M6      one 0.288 um strap of each net across every tile beside its centre
+        line, on the free tracks nearest it, clear of every signal shape and
+        via by the layer's spacing; an M5 to M6 via at every crossing with a
+        tile strap of its net and an M6 to M7 via at every crossing with an
+        M7 strap of its net
+======  =====================================================================
+
+Every via is a copy of one that the grid build placed at the same kind of
+crossing. Because M8 and M9 carry no signal and the M6 straps take only
+free tracks, every clock net keeps its routes and no net is rerouted; the
+new metal changes only the coupling of the wires beneath it, which the
+final stage extracts again. ``scripts/check_tile_vias.py`` counts the top's
+M5 to M6 vias on every supply strap of every tile in the top's final
+database and fails on a strap with none.
+
+12.4 Acceptance
+---------------
+
+Release 2.1 is accepted when all four levels sign off, also under the
+release bars, with the frozen keeps (``base_layers``, pins, pin order,
+outline) held against release 2.0's final databases; when the drop over
+the stream is within 0.5% in the tile and 1.5% in the top at both clocks;
+when flat timing is met at 833 and 889 ps in both modes at SS and FF; when
+the mean clock arrival at the top's flops stays within 10 ps of release
+1.x's; and when no clock net is among the rerouted nets. Release 1.x's
+layouts stay as released; their figures over the stream are stated as
+open, with release 2.1 as the 1.125 GHz part that meets them.

@@ -7,8 +7,8 @@
 # ============================================================================
 
 # The default views are release 1.1's (the ECO top with release 1.0's tile).
-# handoff writes release 2.0's, those of the 1.2 GHz grade, with the same
-# rules and the grade's databases, constraints and tile views.
+# handoff writes release 2.1's and handoff-2.0 release 2.0's, with the same
+# rules and the grade's tile, constraints and tile views.
 HANDOFF_DIR ?= $(CURDIR)/build/handoff_1.1
 HANDOFF_TILE = $(HANDOFF_DIR)/vre_tile
 HANDOFF_TOP  = $(HANDOFF_DIR)/vre_top
@@ -178,19 +178,32 @@ HANDOFF_DEV = HANDOFF_DIR=$(HANDOFF_DEV_DIR) HANDOFF_TOP_ODB=$(HANDOFF_DEV_ODB) 
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-files handoff-views handoff-dev handoff-dev-views
+.PHONY: handoff handoff-2.0 handoff-1.1 handoff-1.0 handoff-files handoff-views handoff-dev handoff-dev-views
 
 handoff-files: $(HANDOFF_MANIFEST)
 
-# Release 2.0: both levels of the grade
+# The grade's databases with its constraints and tile views
+HANDOFF_GRADE = HANDOFF_TILE_ODB=$(G_TILE_RESULTS)/6_final.odb HANDOFF_TILE_GDS=$(G_TILE_RESULTS)/6_final.gds \
+                HANDOFF_TILE_NETLIST=$(G_TILE_RESULTS)/6_final.v HANDOFF_TILE_SPEF=$(G_TILE_RESULTS)/6_final.spef \
+                HANDOFF_TILE_SDC_STEM=constraints/vre_tile_g1200 \
+                HANDOFF_TOP_VIEW_SDC=$(CURDIR)/flow/vre_top_g1200/top_views.sdc
+
+# Release 2.1: release 2.0's tile and release 2.1's top. The mode
+# constraints handed over are those of the 1.2 GHz part; the 1.125 GHz part
+# runs the same layouts with release 1.x's top constraints and
+# constraints/vre_tile_g1125_func.sdc (integration notes, section 10).
 handoff:
 	$(MAKE) --no-print-directory $(G_TOP_ARGS) handoff-files HANDOFF_DIR=$(CURDIR)/build/handoff \
-	    HANDOFF_TILE_ODB=$(G_TILE_RESULTS)/6_final.odb HANDOFF_TILE_GDS=$(G_TILE_RESULTS)/6_final.gds \
-	    HANDOFF_TILE_NETLIST=$(G_TILE_RESULTS)/6_final.v HANDOFF_TILE_SPEF=$(G_TILE_RESULTS)/6_final.spef \
+	    $(HANDOFF_GRADE) \
+	    HANDOFF_TOP_ODB=$(PG_TOP_RESULTS)/6_final.odb HANDOFF_TOP_GDS=$(PG_TOP_RESULTS)/6_final.gds \
+	    HANDOFF_TOP_NETLIST=$(PG_TOP_RESULTS)/6_final.v HANDOFF_TOP_SPEF=$(PG_TOP_RESULTS)/6_final.spef
+
+# Release 2.0: both levels of the grade
+handoff-2.0:
+	$(MAKE) --no-print-directory $(G_TOP_ARGS) handoff-files HANDOFF_DIR=$(CURDIR)/build/handoff_2.0 \
+	    $(HANDOFF_GRADE) \
 	    HANDOFF_TOP_ODB=$(G_TOP_RESULTS)/6_final.odb HANDOFF_TOP_GDS=$(G_TOP_RESULTS)/6_final.gds \
-	    HANDOFF_TOP_NETLIST=$(G_TOP_RESULTS)/6_final.v HANDOFF_TOP_SPEF=$(G_TOP_RESULTS)/6_final.spef \
-	    HANDOFF_TILE_SDC_STEM=constraints/vre_tile_g1200 \
-	    HANDOFF_TOP_VIEW_SDC=$(CURDIR)/flow/vre_top_g1200/top_views.sdc
+	    HANDOFF_TOP_NETLIST=$(G_TOP_RESULTS)/6_final.v HANDOFF_TOP_SPEF=$(G_TOP_RESULTS)/6_final.spef
 
 handoff-1.1: $(HANDOFF_MANIFEST)
 
@@ -211,12 +224,13 @@ handoff-dev-views: $(HANDOFF_DEV_SPEF)
 # Full sign-off run
 # ============================================================================
 
-# Each level is built from its checkout to GDS, release 1.0's top first and
-# the ECO of release 1.1 on it, and every level is judged whole. The tile's
-# run goes to the folder that both tops' configurations read as the macro's
-# report. The tile views are written again after the tile run, so that the
-# top is built on the views of the final tile. The grade of release 2.0 is
-# built the same way beside release 1.x.
+# make signoff builds every release from its checkout to GDS: release 1.0's
+# tile and top, the ECO of release 1.1 on that top, release 2.0's tile and
+# top, and release 2.1's metal on release 2.0's top. It judges release 2.1,
+# the current release: its four levels whole, each tile before the top
+# that reads it as the macro's report, and its own checks. The judging of
+# the earlier releases has targets of its own (signoff-1.x, signoff-2.0),
+# which read the same builds.
 TOP_SIGNOFF_OUT ?= build/signoff/vre_top
 ECO_SIGNOFF_OUT ?= build/signoff/vre_top_eco
 SIGNOFF_RESULTS  = build/signoff/results.txt
@@ -227,34 +241,25 @@ SIGNOFF_JUDGED_1 = tile-signoff top-signoff eco-signoff flat-timing clock-insert
 SIGNOFF_JUDGED_2 = g1200-tile-signoff g1200-top-signoff g1200-flat-timing g1200-clock-insertion \
                    g1200-tile-checks g1200-top-checks g1200-four-state \
                    g1200-tile-check g1200-tile-start-area g1200-top-start-area
-SIGNOFF_JUDGED   = $(SIGNOFF_JUDGED_1) $(SIGNOFF_JUDGED_2)
+SIGNOFF_JUDGED_21 = pg-tile-signoff-g1200 pg-tile-signoff-g1125 pg-top-signoff-g1200 pg-top-signoff-g1125 \
+                    pg-flat-timing-g1200 pg-flat-timing-g1125 pg-clock-insertion-g1200 pg-clock-insertion-g1125 \
+                    pg-tile-vias pg-rerouted pg-top-checks g1200-tile-checks pg-four-state pg-stream-window
 
-# Each release's lane builds its levels and then judges them. The lanes
-# run side by side, and their builds take eight threads each, the count at
-# which the runs were made, since a run repeats exactly only at the same
-# count. Most stages keep one thread busy and only detailed routing takes
-# all eight. Release 2.0's builds end about 40 minutes first, so its lane
-# starts judging beside release 1.x's ECO build. Each judging step is
-# given four threads, but most of a whole run keeps one or two busy: with
-# a build and three steps beside it the load stayed between 6 and 12. The
-# lanes therefore judge three (1.x) and two (2.0) steps at a time.
+# The builds of each lane take eight threads, the count at which the runs
+# were made, since a run repeats exactly only at the same count. Most stages
+# keep one thread busy and only detailed routing takes all eight. Each
+# judging step is given four threads, but most of a whole run keeps one or
+# two busy: with a build and three steps beside it the load stayed between
+# 6 and 12 (release 2.0's release run).
 SIGNOFF_JOBS_1  ?= 3
 SIGNOFF_JOBS_2  ?= 2
+SIGNOFF_JOBS_21 ?= 3
 SIGNOFF_THREADS ?= 4
 
 .PHONY: top-signoff eco-signoff eco-checks eco-flat-timing eco-clock-insertion eco-four-state signoff
 
 # The command exits 0 on SIGNOFF OPEN as well, so the step reads the
 # verdict from its report: only PASS passes.
-define signoff_verdict
-	python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print("verdict", v); sys.exit(v != "PASS")' \
-	    $(1)/report.json
-endef
-
-top-signoff: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/vre_top.toml -j $(NUM_CORES) --out $(TOP_SIGNOFF_OUT)
-	$(call signoff_verdict,$(TOP_SIGNOFF_OUT))
-
 eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v
 	signoff run signoff/vre_top_eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT)
 	$(call signoff_verdict,$(ECO_SIGNOFF_OUT))
@@ -291,39 +296,65 @@ judge-clock-insertion: | judge-flat-timing
 judge-eco-flat-timing: | judge-flat-timing
 judge-eco-clock-insertion: | judge-eco-flat-timing
 judge-g1200-clock-insertion: | judge-g1200-flat-timing
+judge-pg-top-signoff-g1200: | judge-pg-tile-signoff-g1200
+judge-pg-top-signoff-g1125: | judge-pg-tile-signoff-g1125
+judge-pg-clock-insertion-g1200: | judge-pg-flat-timing-g1200
+judge-pg-clock-insertion-g1125: | judge-pg-flat-timing-g1125
+judge-pg-flat-timing-g1125: | judge-pg-flat-timing-g1200
+judge-pg-stream-window: | judge-pg-tile-signoff-g1200 judge-pg-tile-signoff-g1125
 
-# A build step that fails stops the run, since nothing after it can be
-# judged. The judging steps all run, and the run fails after them if any
-# failed. The hand-off views of both releases are written only when all
-# passed.
-.PHONY: signoff-lane-1.x signoff-lane-2.0
-
-signoff-lane-1.x:
-	$(MAKE) -j 1 tile-final || { echo "make signoff: tile build failed"; exit 1; }
-	$(MAKE) -j 1 top-views || { echo "make signoff: tile views failed"; exit 1; }
-	$(MAKE) -j 1 top-gds || { echo "make signoff: top build failed"; exit 1; }
-	$(MAKE) -j 1 eco-gds eco-synth || { echo "make signoff: ECO build failed"; exit 1; }
-	$(MAKE) -j $(SIGNOFF_JOBS_1) $(addprefix judge-,$(SIGNOFF_JUDGED_1))
-
-signoff-lane-2.0:
-	$(MAKE) -j 1 g1200-tile-final || { echo "make signoff: grade tile build failed"; exit 1; }
-	$(MAKE) -j 1 g1200-top-views || { echo "make signoff: grade tile views failed"; exit 1; }
-	$(MAKE) -j 1 g1200-top-gds || { echo "make signoff: grade top build failed"; exit 1; }
-	$(MAKE) -j $(SIGNOFF_JOBS_2) $(addprefix judge-,$(SIGNOFF_JUDGED_2))
-
-# Both releases' builds read the ECO's patched copy, which is made first so
-# that they never write it at once.
-signoff:
-	$(MAKE) -j 1 eco-source g1200-source || { echo "make signoff: patched sources failed"; exit 1; }
-	rm -rf $(SIGNOFF_VERDICTS)
-	$(MAKE) -j 2 signoff-lane-1.x signoff-lane-2.0 || { echo "make signoff: a build failed"; exit 1; }
-	for step in $(SIGNOFF_JUDGED); do \
+# $(call signoff_results,STEPS) lists each step's verdict, a missing one as
+# FAIL, and fails if any failed.
+define signoff_results
+	for step in $(1); do \
 	    cat $(SIGNOFF_VERDICTS)/$$step 2>/dev/null || echo "$$step FAIL"; \
 	done > $(SIGNOFF_RESULTS)
 	cat $(SIGNOFF_RESULTS)
 	! grep -q FAIL $(SIGNOFF_RESULTS) || { echo "make signoff: a judging step failed"; exit 1; }
-	$(MAKE) handoff handoff-1.1 handoff-1.0 || { echo "make signoff: hand-off views failed"; exit 1; }
+endef
+
+# A build step that fails stops the run, since nothing after it can be
+# judged. The judging steps all run, and the run fails after them if any
+# failed. Release 2.1's hand-off views are written only when all passed.
+.PHONY: signoff-build-1.x signoff-lane-2.x signoff-1.x signoff-2.0
+
+signoff-build-1.x:
+	$(MAKE) -j 1 tile-final || { echo "make signoff: tile build failed"; exit 1; }
+	$(MAKE) -j 1 top-views || { echo "make signoff: tile views failed"; exit 1; }
+	$(MAKE) -j 1 top-gds || { echo "make signoff: top build failed"; exit 1; }
+	$(MAKE) -j 1 eco-gds eco-synth || { echo "make signoff: ECO build failed"; exit 1; }
+
+signoff-lane-2.x:
+	$(MAKE) -j 1 g1200-tile-final || { echo "make signoff: grade tile build failed"; exit 1; }
+	$(MAKE) -j 1 g1200-top-views || { echo "make signoff: grade tile views failed"; exit 1; }
+	$(MAKE) -j 1 g1200-top-gds || { echo "make signoff: grade top build failed"; exit 1; }
+	$(MAKE) -j 1 pg-top-gds || { echo "make signoff: release 2.1 top build failed"; exit 1; }
+	$(MAKE) -j $(SIGNOFF_JOBS_21) $(addprefix judge-,$(SIGNOFF_JUDGED_21))
+
+# Every patched copy is made first, so that no two lanes write one at once.
+signoff:
+	$(MAKE) -j 1 eco-source g1200-source stream-source || { echo "make signoff: patched sources failed"; exit 1; }
+	rm -rf $(SIGNOFF_VERDICTS)
+	$(MAKE) -j 2 signoff-build-1.x signoff-lane-2.x || { echo "make signoff: a build failed"; exit 1; }
+	$(call signoff_results,$(SIGNOFF_JUDGED_21))
+	$(MAKE) handoff || { echo "make signoff: hand-off views failed"; exit 1; }
 	@echo "make signoff: every step passed"
+
+# Release 1.x and release 2.0 judged on the builds that make signoff left,
+# with their hand-off views.
+signoff-1.x:
+	rm -rf $(SIGNOFF_VERDICTS)
+	$(MAKE) -j $(SIGNOFF_JOBS_1) $(addprefix judge-,$(SIGNOFF_JUDGED_1))
+	$(call signoff_results,$(SIGNOFF_JUDGED_1))
+	$(MAKE) handoff-1.1 handoff-1.0 || { echo "make signoff-1.x: hand-off views failed"; exit 1; }
+	@echo "make signoff-1.x: every step passed"
+
+signoff-2.0:
+	rm -rf $(SIGNOFF_VERDICTS)
+	$(MAKE) -j $(SIGNOFF_JOBS_2) $(addprefix judge-,$(SIGNOFF_JUDGED_2))
+	$(call signoff_results,$(SIGNOFF_JUDGED_2))
+	$(MAKE) handoff-2.0 || { echo "make signoff-2.0: hand-off views failed"; exit 1; }
+	@echo "make signoff-2.0: every step passed"
 
 # The three worst setup paths at SS and hold paths at FF in functional mode,
 # from each level's whole run, for the run records.

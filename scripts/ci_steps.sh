@@ -69,6 +69,17 @@ must_fail_with() {
     grep -q "$pattern" <<<"$output" || { echo "the failure does not show '$pattern'"; return 1; }
 }
 
+# The via count of scripts/check_tile_vias.py on tests/cases/tile_vias_case.py
+tile_vias_case() {
+    local kind=$1
+    local tech_lef="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef"
+    mkdir -p build/ci/tile_vias
+    openroad -python -exit tests/cases/tile_vias_case.py "$tech_lef" build/ci/tile_vias/$kind.odb $kind \
+        > build/ci/tile_vias/$kind.log 2>&1 || { cat build/ci/tile_vias/$kind.log; return 2; }
+    openroad -python -exit scripts/check_tile_vias.py --odb build/ci/tile_vias/$kind.odb \
+        --master vre_tile_case --tiles 2
+}
+
 # The path table of the run records: the worst path of the written report
 # comes first, and a report cut inside a path prints no table.
 worst_paths_order() {
@@ -86,6 +97,7 @@ start() {
     step model            python3 -m pytest -q model
     step eco_source       make eco-source
     step g1200_source     make g1200-source
+    step stream_source    make stream-source
 }
 
 # ----------------------------------------------------------------------------
@@ -133,6 +145,14 @@ layout() {
 mutants() {
     step top_function     signoff run signoff/vre_top.toml  --only lock,design,bench,coverage,mutants \
                               -j $MUTANT_CORES --out build/signoff/ci_top_function
+
+    # Release 2.1 at 889 ps, on the copy with the stream window
+    step pg1125_tile_function signoff run signoff/vre_tile_g1125_pg.toml --only lock,design,bench \
+                                  -j $MUTANT_CORES --out build/signoff/ci_pg1125_tile_function
+    step pg1125_top_function  signoff run signoff/vre_top_g1125_pg.toml --only lock,design,bench \
+                                  -j $MUTANT_CORES --out build/signoff/ci_pg1125_top_function
+    step pg1125_window        python3 scripts/stream_window.py \
+                                  build/signoff/ci_pg1125_top_function/bench/run.test=workload.log --period-ns 0.889
 }
 
 # ----------------------------------------------------------------------------
@@ -169,6 +189,23 @@ benches() {
                                   -j $BENCH_CORES --out build/signoff/ci_g1200_top_function
     step g1200_mean_bad       must_fail_with "FAIL mean arrival" python3 scripts/flat_timing.py judge clock \
                                   tests/cases/clock_mean_late.rpt --mean-reference slow=438.8,fast=269.9
+
+    # Release 2.1 at 833 ps, on the copy with the stream window
+    step pg1200_tile_function signoff run signoff/vre_tile_g1200_pg.toml --only lock,design,bench \
+                                  -j $BENCH_CORES --out build/signoff/ci_pg1200_tile_function
+    step pg1200_top_function  signoff run signoff/vre_top_g1200_pg.toml --only lock,design,bench \
+                                  -j $BENCH_CORES --out build/signoff/ci_pg1200_top_function
+    step pg1200_window        python3 scripts/stream_window.py \
+                                  build/signoff/ci_pg1200_top_function/bench/run.test=workload.log --period-ns 0.833
+    step window_no_end        must_fail_with "no FIGURE stream_to_ns" python3 scripts/stream_window.py \
+                                  tests/cases/stream_window_no_end.log --period-ns 0.833
+
+    # The via count on a small top of two blocks, with and without the vias
+    # of one strap
+    step tile_vias_good       tile_vias_case good
+    step tile_vias_bad        must_fail_with "has no M5 to M6 via" tile_vias_case missing
+    step rerouted_clock_bad   must_fail_with "clock nets have new routes" python3 scripts/check_rerouted.py \
+                                  tests/cases/rerouted_start.def tests/cases/rerouted_clock.def
 }
 
 # ----------------------------------------------------------------------------

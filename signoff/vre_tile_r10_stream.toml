@@ -1,0 +1,95 @@
+# ============================================================================
+# vre_tile_r10_stream.toml  Release 1.0's tile judged over the pair stream at 889 ps
+# ============================================================================
+
+include = "signoff/vre_tile_g1125_pg.limits.toml"
+design  = "stream/vre_tile_r10.json"
+patience = 4
+
+[files]
+synth = "build/vre_tile/results/asap7/vre_tile/base/1_2_yosys.v"
+odb   = "build/vre_tile/results/asap7/vre_tile/base/6_final.odb"
+gds   = "build/vre_tile/results/asap7/vre_tile/base/6_final.gds"
+
+# ============================================================================
+# Function
+# ============================================================================
+
+# The tile alone, for the rules that the top's bench cannot reach in its
+# time: every accumulator word driven past its range, drained, then reset.
+# Each overflow run takes about two minutes, which is far over the usual
+# budget, because an overflow needs 2^23 pairs on one word.
+[[extra_bench]]
+top      = "vre_tile_tb"
+files    = ["tb/tile/vre_tile_tb.sv"]
+plusargs = ["+test=pipeline",
+            "+test=overflow +group=0",
+            "+test=overflow +group=1",
+            "+test=overflow +group=2",
+            "+test=overflow +group=3"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vre_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vre_tile_shift.sdc"]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+# The clock pin is driven by a tap of the top's tree, every other input by
+# a small buffer beside the pin. The clock's entry comes first, because an
+# entry after "*" can only tighten it.
+[[timing.port]]
+name   = "clk_core"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# ============================================================================
+# Port budgets, derived from the top's
+# ============================================================================
+
+# The budgets hold in both modes, because the wires to the top's registers
+# are the same in scan shift.
+[[timing.port]]
+name     = "lane_*"
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name     = ["bcast_*", "stall", "group_en*", "rst_core"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = ["drain_*", "drop_pulse"]
+output_ns = [0.0, 0.450]
+
+# The scan ports keep 40% of the period each way for the route to the top's
+# test pins, at 889 ps and at 10 ns alike.
+[[timing.port]]
+name      = "scan_in*"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0.0, 40.0]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL ties the chain outputs low"

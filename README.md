@@ -32,6 +32,11 @@ fresh clone of commit `751a142`, which rebuilt both levels from RTL to GDS,
 then `signoff run --release` at both levels on its layouts. Sign-off
 figures are those of the command's whole runs, and the flat, clock and
 share figures those of the project's own checks in the same `make signoff`.
+The IR and power figures of this table, and of the release 1.1 and 2.0
+tables, are averages over the whole `workload` run, as those releases were
+judged; their figures over the pair stream, the block's operating point,
+were measured afterwards (`runs/vre_top_pg.rst`, section 3) and are given
+beside them and in each release's open items.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,8 +56,8 @@ share figures those of the project's own checks in the same `make signoff`.
 | Insertion delay, pin to every flop of both levels | 595 ps | 364.0 to 510.0 ps at SS, 229.2 to 314.6 ps at FF | run 10, flat |
 | Skew across all tiles | 100 ps | 51.1 ps at SS, 35.9 ps at FF | run 10, flat |
 | Clock-pin slew at TT | 60 ps | 32.1 ps at worst, passes at all 3,224 top flops | run 10 |
-| Static IR drop, tile share | 0.5% | 0.16% | run 10 |
-| Static IR drop, top share, 18 bumps a rail | 1.5% | 0.88% VDD, 0.95% VSS | run 10 |
+| Static IR drop, tile share (whole-run average) | 0.5% | 0.16% (over the pair stream: 0.24%) | run 10; stream: `vre_tile_r10_stream` |
+| Static IR drop, top share, 18 bumps a rail (whole-run average) | 1.5% | 0.88% VDD, 0.95% VSS (over the pair stream: 1.91% VDD, 2.08% VSS, open) | run 10; stream: `vre_top_r10_stream` |
 | SLVT share of cells | 35% | 20.11% (tile), 5.97% (top's own cells, 1,358 of 22,738), 19.21% (whole block, 68,766 of 357,938) | run 10 |
 | Starting utilization, tile and spine | 58% | 58.0% and 57.1%; spine 67.6% after routing | floorplan, run 10 |
 | Channels between tiles | at most 10 um | 5.346 um (x) and 5.130 um (y) | floorplan, run 10 |
@@ -102,6 +107,13 @@ Open at release, and stated so:
   shows only after 2^23 pairs on one lane).
 - The kit has no LVS deck, so LVS traced metal to cell pins and extracted
   no device. The IR drop is static. No capture mode was timed.
+- Over the pair stream (measured after release on release 1.0's layouts,
+  `runs/vre_top_pg.rst`, section 3) the block draws 209.54 mW, 12.87 mW a
+  tile, 299.3 mA a rail at 889 ps. The tile's drop is 0.24% (within its
+  0.5%), and the top's is 1.91% (VDD) and 2.08% (VSS), over its 1.5%, so
+  tile and top together reach 2.31%, over the requirements' 2% a rail.
+  Release 1.0's layouts stay as released; release 2.1 is the 1.125 GHz
+  part that meets the drop over the stream.
 
 ## Release 1.1
 
@@ -148,7 +160,7 @@ runs sign-off changed.
 | Flat timing, func SS and FF, setup and hold | 0 ps | +23.9 / +29.3 ps, +174.7 / +9.7 ps | ECO run 2 |
 | Port registers' clock arrival from their mean | 44.45 ps | 19.3 ps at worst, 183 port registers, SS, TT and FF | ECO run 2 |
 | Insertion, every flop; skew across tiles | 595 ps; 100 ps | 366.5 to 510.1 ps (SS), 231.2 to 315.0 ps (FF); 49.2 and 34.3 ps | ECO run 2, flat |
-| Static IR drop, top share | 1.5% | 0.88% VDD, 0.95% VSS | ECO run 2 |
+| Static IR drop, top share (whole-run average) | 1.5% | 0.88% VDD, 0.95% VSS (over the pair stream: 1.91% VDD, 2.08% VSS, open) | ECO run 2; stream: `vre_top_r11_stream` |
 | SLVT share | 35% | 5.92% (top's cells), 19.20% (whole block) | ECO run 2 |
 | Spine utilization (own window) | 56 to 70% | 68.1% | ECO run 2 |
 | Scan chains | at most 800 flops | chain 68 466 flops; all 72 shift | ECO run 2 |
@@ -172,6 +184,11 @@ Open at release 1.1, and stated so:
 - The mutant draw of the whole run put no mutant in the `LATE_PAIR` logic.
   Four hand-made faults in it were caught by the bench (verification plan,
   section 8.2), but they are not among the project's checks.
+- Over the pair stream (measured after release on the ECO top,
+  `runs/vre_top_pg.rst`, section 3) the block draws 209.58 mW at 889 ps,
+  and the top's drop is 1.91% (VDD) and 2.08% (VSS), over its 1.5%; with
+  release 1.0's tile (0.24%) it reaches 2.31%, over 2% a rail. Release 2.1
+  is the 1.125 GHz part that meets it.
 - Everything listed open for release 1.0 above stays open.
 
 ## Release 2.0
@@ -232,8 +249,8 @@ and `vre_top_eco` ended SIGNOFF PASS (28, 30 and 31 passed, as in release
 | Gated tile flops | 85% | 99.07% | release run |
 | Scan shift, every chain | all shift | 72 of 72 | release run |
 | Four-state after reset | no unknown control output | pass | release run, grade sources |
-| Static IR drop | 0.5% tile, 1.5% top | 0.18%; 0.87% VDD, 0.94% VSS | release run |
-| Power at TT, workload | as stated | 96.46 mW | release run (top run 3) |
+| Static IR drop (whole-run average) | 0.5% tile, 1.5% top | 0.18%; 0.87% VDD, 0.94% VSS (over the pair stream: 0.24%; 2.03% VDD, 2.21% VSS, open) | release run; stream: `vre_tile_r20_stream`, `vre_top_r20_stream` |
+| Power at TT, workload (whole-run average) | as stated | 96.46 mW (over the pair stream: 222.95 mW, 13.69 mW a tile) | release run (top run 3); stream: `vre_top_r20_stream` |
 | Clock-pin slew at TT; port-register skew | 60 ps; 41.65 ps | 58.3 ps at worst (`u_status.late_pair[1]`); 25.9 ps | release run (top run 3) |
 | DRC, routing, LVS | clean | clean in the default draw (10,666 and 190,492 stock markers not judged), 0 router markers, LVS pass | release run |
 
@@ -263,6 +280,11 @@ Open at release 2.0, and stated so:
 - The scan inputs' functional tile budget (333.2 ps, 40%) is smaller than
   the 649.5 ps that the flat path outside the tile takes; flat timing of
   that path passes (+11.9 ps). It is not a functional path.
+- Over the pair stream (measured after release on release 2.0's layouts,
+  `runs/vre_top_pg.rst`, section 3) the block draws 222.95 mW, 13.69 mW a
+  tile, 318.5 mA a rail at 833 ps. The tile's drop is 0.24%, and the top's
+  is 2.03% (VDD) and 2.21% (VSS), over its 1.5%; together 2.44%, over 2% a
+  rail. Release 2.1 is release 2.0 with a grid that meets it.
 - Everything listed open for release 1.0 and 1.1 above stays open: DRC is
   judged on the drawn windows only, `scan_out` is not checked in
   functional mode, the tile's control mutants stand at 19 of 20 under the
@@ -316,8 +338,8 @@ minutes.
 | `make eco-signoff`, `make eco-checks`, `make eco-flat-timing`, `make eco-clock-insertion`, `make eco-four-state` | the ECO top's whole sign-off run and own checks |
 | `make eco-slack` | slack of the released paths that the ECO loads, before and after |
 | `make worst-paths` | the three worst setup paths at SS and hold paths at FF of each level's whole run, functional mode |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of release 2.0 (both grade levels) in `build/handoff`, with a manifest |
-| `make handoff-1.1`, `make handoff-1.0` | the same views of release 1.1 (ECO top, tile of release 1.0) in `build/handoff_1.1`, and of release 1.0 in `build/handoff_1.0` |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of release 2.1 (release 2.0's tile, release 2.1's top) in `build/handoff`, with a manifest |
+| `make handoff-2.0`, `make handoff-1.1`, `make handoff-1.0` | the same views of release 2.0 in `build/handoff_2.0`, of release 1.1 (ECO top, tile of release 1.0) in `build/handoff_1.1`, and of release 1.0 in `build/handoff_1.0` |
 | `make g1200-measure` | release 1.1's tile and ECO top timed at 833 ps, each level and flat, with the failing endpoints by class and the tile budgets that flat timing needs |
 | `make g1200-source` | the grade's sources in `build/g1200/source`: release 1.1's patched copy with the patches in `g1200/` |
 | `make g1200-tile-final`, `make g1200-tile-signoff` | the grade's tile from RTL to GDS in `build/vre_tile_g1200`, on release 1.x's outline and pins, and its whole sign-off run |
@@ -326,7 +348,15 @@ minutes.
 | `make g1200-tile-start-area`, `make g1200-top-start-area`, `make g1200-tile-budgets` | the grade's starting utilization against release 1.x's, and its tile budgets against its own flat timing |
 | `make g1200-tile-checks`, `make g1200-top-checks`, `make g1200-four-state` | SLVT share, gated flops, spine utilization and scan shift on the grade's final netlists, and the four-state check on its sources |
 | `make g1200-start` | the start files in `g1200/start` (release 1.x's die, rows, taps, tiles and pins), written again from release 1.1's final databases |
-| `make signoff` | every build and check of releases 1.0, 1.1 and 2.0 from a clean checkout, then the hand-off views of all three; fails unless every judging step passes |
+| `make signoff` | every build of releases 1.0, 1.1, 2.0 and 2.1 from a clean checkout, the judging of release 2.1's four levels and own checks, then its hand-off views; fails unless every judging step passes |
+| `make signoff-1.x`, `make signoff-2.0` | the judging of releases 1.x and 2.0 on the builds that `make signoff` left, with their hand-off views |
+| `make stream-source` | the testbench copies with the stream window (`stream/stream_tb.patch`): release 1.0's in `build/stream/r10`, release 1.1's in `build/stream/r11`, the grade's in `build/pg/source` |
+| `make stream-measure` | power and IR over the pair stream on the released layouts of releases 1.0, 1.1 and 2.0, and the four steps of release 2.0's workload beside it |
+| `make ir-split-r20`, `make ir-split-pg`, `make ir-split-tile` | the drop over the stream solved with one layer group ideal at a time (`scripts/ir_split.py`), on release 2.0's top, release 2.1's top and the tile |
+| `make pg-top-grid`, `make pg-top-gds` | release 2.1's metal on release 2.0's routed top (`flow/vre_top/pg_grid.py`), and its final stages and GDS (variant `pg` in `build/vre_top_g1200`) |
+| `make pg-tile-signoff-g1200`, `make pg-tile-signoff-g1125`, `make pg-top-signoff-g1200`, `make pg-top-signoff-g1125` | release 2.1's four whole sign-off runs, each tile before its top |
+| `make pg-flat-timing-g1200`, `make pg-flat-timing-g1125`, `make pg-clock-insertion-g1200`, `make pg-clock-insertion-g1125` | flat timing and the clock of release 2.1 at 833 and 889 ps |
+| `make pg-tile-vias`, `make pg-top-checks`, `make pg-four-state`, `make pg-stream-window` | the top's M5 to M6 vias on every tile strap, SLVT, spine and scan shift on release 2.1's top, four-state on its sources, and the stream window of its tile runs |
 | `make four-state` | the Icarus check that no control output is unknown after reset |
 | `make unit-bench` | the unit testbench of the status registers |
 | `make top-bumps` | the micro-bump feed points of the top's sign-off, from its floorplan database |
