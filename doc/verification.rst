@@ -573,3 +573,32 @@ tile's control survivor is the one of release 1.0 and 1.1: mutant 107, the
 reset branch of ``value_ovf`` in word 13, which shows only after 2^23
 pairs on one lane (section 5). Four-state after reset was checked on the
 grade's sources (``make g1200-four-state``) and passed.
+
+10. Release 2.1
+===============
+
+Release 2.1 (block specification, section 12) changes no RTL and no
+stimulus or check of the testbench. Its sources are the grade's with the
+stream window: ``stream/stream_tb.patch`` adds to the monitor two display
+lines, ``FIGURE stream_from_ns`` at the edge that takes each step's first
+pairs and ``FIGURE stream_to_ns`` at the edge that takes its last, which
+the power check of release 2.1's levels takes as its window. make applies
+the same patch to copies of release 1.0's and of the late-pair sources
+for the measurement of the released layouts (``make stream-source``).
+
+The window is checked from the log of the ``workload`` run
+(``scripts/stream_window.py``): the last step's window must be one
+step's stream, 256 edges that take pairs, a whole number of periods long.
+CI runs it on the benches of release 2.1's tops at 833 and 889 ps, and on
+a log whose monitor printed no window end, where it must fail. Every edge
+in a pair phase takes 16 pairs in the ``workload`` run, or the bench
+fails the run (section 2), so the window's all-lane share is 100%.
+
+Release 2.1's own checks add two: ``scripts/check_tile_vias.py`` counts
+the top's M5 to M6 vias on every supply strap of every tile and fails on a
+strap with none (seen failing in CI on a small top with one strap's vias
+left out, ``tests/cases/tile_vias_case.py``), and
+``scripts/check_rerouted.py`` compares the nets of release 2.1's top with
+release 2.0's and fails on any signal net, and any clock net, with new
+routes (seen failing in CI on a clock net routed again,
+``tests/cases/rerouted_clock.def``).

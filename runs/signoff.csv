@@ -16,6 +16,25 @@ vre_tile,setup_slack_ns,0.036939
 vre_tile,synth_cells,19319
 vre_tile,timed_endpoints,10058
 vre_tile,wire_length_um,88775.8
+vre_tile_g1125_pg,bench_cycles,1170
+vre_tile_g1125_pg,bench_lanes,16
+vre_tile_g1125_pg,bench_pairs_per_cycle,16
+vre_tile_g1125_pg,bench_stall_release_cycles,2
+vre_tile_g1125_pg,bench_stall_to_freeze_cycles,2
+vre_tile_g1125_pg,bench_stream_from_ns,936.562
+vre_tile_g1125_pg,bench_stream_to_ns,1163.26
+vre_tile_g1125_pg,cell_area_um2,2903.5
+vre_tile_g1125_pg,core_area_um2,4661.42
+vre_tile_g1125_pg,die_area_um2,4728.63
+vre_tile_g1125_pg,excepted_endpoints,0
+vre_tile_g1125_pg,exceptions,4
+vre_tile_g1125_pg,hold_slack_ns,0.003365
+vre_tile_g1125_pg,period_ns,0.889
+vre_tile_g1125_pg,power_mw,12.8289
+vre_tile_g1125_pg,setup_slack_ns,0.066019
+vre_tile_g1125_pg,synth_cells,19319
+vre_tile_g1125_pg,timed_endpoints,10040
+vre_tile_g1125_pg,wire_length_um,88568.3
 vre_tile_g1200,bench_cycles,1170
 vre_tile_g1200,bench_lanes,16
 vre_tile_g1200,bench_pairs_per_cycle,16
@@ -33,6 +52,25 @@ vre_tile_g1200,setup_slack_ns,0.010019
 vre_tile_g1200,synth_cells,19319
 vre_tile_g1200,timed_endpoints,10040
 vre_tile_g1200,wire_length_um,88568.3
+vre_tile_g1200_pg,bench_cycles,1170
+vre_tile_g1200_pg,bench_lanes,16
+vre_tile_g1200_pg,bench_pairs_per_cycle,16
+vre_tile_g1200_pg,bench_stall_release_cycles,2
+vre_tile_g1200_pg,bench_stall_to_freeze_cycles,2
+vre_tile_g1200_pg,bench_stream_from_ns,877.566
+vre_tile_g1200_pg,bench_stream_to_ns,1089.98
+vre_tile_g1200_pg,cell_area_um2,2903.5
+vre_tile_g1200_pg,core_area_um2,4661.42
+vre_tile_g1200_pg,die_area_um2,4728.63
+vre_tile_g1200_pg,excepted_endpoints,0
+vre_tile_g1200_pg,exceptions,4
+vre_tile_g1200_pg,hold_slack_ns,0.003365
+vre_tile_g1200_pg,period_ns,0.833
+vre_tile_g1200_pg,power_mw,13.6874
+vre_tile_g1200_pg,setup_slack_ns,0.010019
+vre_tile_g1200_pg,synth_cells,19319
+vre_tile_g1200_pg,timed_endpoints,10040
+vre_tile_g1200_pg,wire_length_um,88568.3
 vre_top,bench_cycles,1170
 vre_top,bench_lanes,16
 vre_top,bench_pairs_per_cycle,16
