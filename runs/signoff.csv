@@ -111,6 +111,28 @@ vre_top_eco,synth_cells,15190
 vre_top_eco,throughput_gpairs_per_s,17.9978
 vre_top_eco,timed_endpoints,20066
 vre_top_eco,wire_length_um,420139
+vre_top_g1125_pg,bench_cycles,1170
+vre_top_g1125_pg,bench_lanes,16
+vre_top_g1125_pg,bench_pairs_per_cycle,16
+vre_top_g1125_pg,bench_stall_release_cycles,2
+vre_top_g1125_pg,bench_stall_to_freeze_cycles,2
+vre_top_g1125_pg,bench_stream_from_ns,936.562
+vre_top_g1125_pg,bench_stream_to_ns,1163.26
+vre_top_g1125_pg,cell_area_um2,3260.29
+vre_top_g1125_pg,core_area_um2,91238.6
+vre_top_g1125_pg,die_area_um2,91407.9
+vre_top_g1125_pg,excepted_endpoints,1730
+vre_top_g1125_pg,exceptions,11
+vre_top_g1125_pg,hold_slack_ns,0.013174
+vre_top_g1125_pg,lane_rate,1
+vre_top_g1125_pg,max_delays_ns,10.889
+vre_top_g1125_pg,period_ns,0.889
+vre_top_g1125_pg,power_mw,208.988
+vre_top_g1125_pg,setup_slack_ns,0.059649
+vre_top_g1125_pg,synth_cells,15190
+vre_top_g1125_pg,throughput_gpairs_per_s,17.9978
+vre_top_g1125_pg,timed_endpoints,20066
+vre_top_g1125_pg,wire_length_um,405421
 vre_top_g1200,bench_cycles,1170
 vre_top_g1200,bench_lanes,16
 vre_top_g1200,bench_pairs_per_cycle,16
@@ -131,3 +153,25 @@ vre_top_g1200,synth_cells,15190
 vre_top_g1200,throughput_gpairs_per_s,19.2077
 vre_top_g1200,timed_endpoints,20066
 vre_top_g1200,wire_length_um,405421
+vre_top_g1200_pg,bench_cycles,1170
+vre_top_g1200_pg,bench_lanes,16
+vre_top_g1200_pg,bench_pairs_per_cycle,16
+vre_top_g1200_pg,bench_stall_release_cycles,2
+vre_top_g1200_pg,bench_stall_to_freeze_cycles,2
+vre_top_g1200_pg,bench_stream_from_ns,877.566
+vre_top_g1200_pg,bench_stream_to_ns,1089.98
+vre_top_g1200_pg,cell_area_um2,3260.29
+vre_top_g1200_pg,core_area_um2,91238.6
+vre_top_g1200_pg,die_area_um2,91407.9
+vre_top_g1200_pg,excepted_endpoints,1730
+vre_top_g1200_pg,exceptions,11
+vre_top_g1200_pg,hold_slack_ns,0.013174
+vre_top_g1200_pg,lane_rate,1
+vre_top_g1200_pg,max_delays_ns,10.833
+vre_top_g1200_pg,period_ns,0.833
+vre_top_g1200_pg,power_mw,222.97
+vre_top_g1200_pg,setup_slack_ns,0.021124
+vre_top_g1200_pg,synth_cells,15190
+vre_top_g1200_pg,throughput_gpairs_per_s,19.2077
+vre_top_g1200_pg,timed_endpoints,20066
+vre_top_g1200_pg,wire_length_um,405421

@@ -24,6 +24,11 @@ does release 1.0. The results table that follows is that of release 1.0,
 whose figures release 1.1 keeps except where its own table says
 otherwise; release 2.0 has a table of its own.
 
+Release 2.1 (section Release 2.1), release 2.0 with a power grid that
+holds the pair stream at both clocks, is built and signed off at all four
+of its levels on the development build, but its release run has not been
+made, so it is not yet released.
+
 ## Results
 
 Every target of the requirements is listed below against the release run,
@@ -356,7 +361,7 @@ minutes.
 | `make pg-top-grid`, `make pg-top-gds` | release 2.1's metal on release 2.0's routed top (`flow/vre_top/pg_grid.py`), and its final stages and GDS (variant `pg` in `build/vre_top_g1200`) |
 | `make pg-tile-signoff-g1200`, `make pg-tile-signoff-g1125`, `make pg-top-signoff-g1200`, `make pg-top-signoff-g1125` | release 2.1's four whole sign-off runs, each tile before its top |
 | `make pg-flat-timing-g1200`, `make pg-flat-timing-g1125`, `make pg-clock-insertion-g1200`, `make pg-clock-insertion-g1125` | flat timing and the clock of release 2.1 at 833 and 889 ps |
-| `make pg-tile-vias`, `make pg-top-checks`, `make pg-four-state`, `make pg-stream-window` | the top's M5 to M6 vias on every tile strap, SLVT, spine and scan shift on release 2.1's top, four-state on its sources, and the stream window of its tile runs |
+| `make pg-tile-vias`, `make pg-rerouted`, `make pg-top-checks`, `make pg-four-state`, `make pg-stream-window` | the top's M5 to M6 vias on every tile strap, the nets of release 2.1's top routed again against release 2.0's, SLVT, spine and scan shift on release 2.1's top, four-state on its sources, and the stream window of its tile runs |
 | `make four-state` | the Icarus check that no control output is unknown after reset |
 | `make unit-bench` | the unit testbench of the status registers |
 | `make top-bumps` | the micro-bump feed points of the top's sign-off, from its floorplan database |
