@@ -234,3 +234,18 @@ the stream is 0.24% of its 0.5% share at both clocks, so finding 12.4 binds
 only the top's side: every new M6 strap of the top gets a via at each
 crossing with a tile strap of its net (the stage stops otherwise), and the
 via count passes on every one of the 448 tile straps.
+
+Each finding's test was run on release 2.1's development layouts
+(``runs/vre_top_pg.rst``, sections 5 and 6). For 12.1, ``frozen`` of both
+tops kept ``base_layers``, pins, pin order and outline with 0 changes, the
+rerouted nets were VDD and VSS only (0 signal and 0 of 972 clock nets),
+flat timing passed at 833 and 889 ps in both modes at SS and FF, the mean
+arrival stayed within 7.6 ps (SS) and 4.6 ps (FF) of release 1.x's, and
+the slew at TT stayed at 58.3 ps; no margin of release 2.0 got thinner by
+more than 0.1 ps. For 12.2, each top's note counted the tile at 13.69 mW
+(833 ps) and 12.83 mW (889 ps), the power of the tile run at its own clock
+and window. For 12.3, the window read back as 256 pair edges over 255
+periods at both clocks, and the four steps with their drains draw 4.5%
+less than the window at the top. For 12.4, 5,376 vias were counted, 12 on
+each of the 448 tile straps, and the ``macros`` check passed at both
+clocks.

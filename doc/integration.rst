@@ -619,55 +619,59 @@ cell, pin or signal wire changed.
 
 Power and IR are judged over the stream: the last step of the ``workload``
 run, 256 edges on which all 16 lanes take a pair (block specification,
-section 12.1). The figures below are at TT, beside the whole run's average
-that sections 2 and 9.3 give.
+section 12.1). The figures below are release 2.1's at TT, from its sign-off
+runs at both clocks (``runs/vre_top_pg.rst``, section 5), beside the whole
+run's average that sections 2 and 9.3 give.
 
 =====================================  ==============  ==============  ==============
 Figure (TT)                            Stream, 833 ps  Stream, 889 ps  Whole run,
                                                                        833 ps
 =====================================  ==============  ==============  ==============
-Whole block                            222.95 mW       209.54 mW       96.46 mW
-One tile                               13.69 mW        12.87 mW        5.77 mW
-The top's own cells                    3.95 mW         3.59 mW         4.18 mW
-Supply current, each rail (0.7 V)      318.5 mA        299.3 mA        137.8 mA
+Whole block                            222.97 mW       208.99 mW       96.46 mW
+One tile                               13.69 mW        12.83 mW        5.77 mW
+The top's own cells                    3.97 mW         3.73 mW         4.18 mW
+Supply current, each rail (0.7 V)      318.5 mA        298.6 mA        137.8 mA
 Current a bump (18 a rail)             17.7 mA         16.6 mA         7.7 mA
 =====================================  ==============  ==============  ==============
 
-The 889 ps column was measured on release 1.0's layouts, whose function
-over the stream is release 2.1's; the 833 ps column on release 2.0's.
-Over the stream at 833 ps the block's power splits by part as follows
-(sixteen tiles and the top's own cells):
+The block's power over the stream splits by part as follows (sixteen tiles
+and the top's own cells). The shares are the same at both clocks:
 
-======================  ==============  =====
-Part                    Power           Share
-======================  ==============  =====
-Internal                128.34 mW       58%
-Switching               93.62 mW        42%
-Leakage                 1.00 mW         0.4%
-Clock network           32.12 mW        14%
-Sequential              52.15 mW        23%
-Combinational           138.69 mW       62%
-======================  ==============  =====
+======================  ==============  ==============  =====
+Part                    833 ps          889 ps          Share
+======================  ==============  ==============  =====
+Internal                128.34 mW       120.26 mW       58%
+Switching               93.63 mW        87.73 mW        42%
+Leakage                 1.00 mW         1.00 mW         0.5%
+Clock network           32.13 mW        30.11 mW        14%
+Sequential              52.15 mW        48.87 mW        23%
+Combinational           138.70 mW       130.01 mW       62%
+======================  ==============  ==============  =====
 
 A cluster that keeps the engine busy draws the stream's figures between
 drains; over a whole step of four 256-cycle streams with their drains the
-block draws 4.5% less (212.81 mW at 833 ps).
+block draws 4.5% less (212.81 mW at 833 ps, measured on release 2.0's
+layouts).
 
 10.2 Static IR drop
 -------------------
 
+The drop over the stream, release 2.0's layouts against release 2.1's:
+
 ==========================  ==============  ==============  ==============
 Figure                      Release 2.0     Release 2.1     Release 2.1
-                            (stream)        833 ps          889 ps
+                            833 ps          833 ps          889 ps
 ==========================  ==============  ==============  ==============
-Tile                        0.235%          RUN_TILE_833    RUN_TILE_889
-Top, VDD                    2.03%           RUN_VDD_833     RUN_VDD_889
-Top, VSS                    2.21%           RUN_VSS_833     RUN_VSS_889
+Tile                        0.235%          0.235%          0.220%
+Top, VDD                    2.03%           1.30%           1.22%
+Top, VSS                    2.21%           1.24%           1.16%
+Tile and top, worst rails   2.44%           1.54%           1.44%
 ==========================  ==============  ==============  ==============
 
-Release 2.0's and release 1.x's layouts exceed the top's 1.5% over the
-stream (release 1.x: 1.91% VDD, 2.08% VSS at 889 ps); release 2.1 is the
-part that meets it at either clock.
+The limits are 0.5% in the tile and 1.5% in the top, 2% a rail. Release
+2.0's and release 1.x's layouts exceed the top's 1.5% over the stream
+(release 1.x: 1.91% VDD, 2.08% VSS at 889 ps); release 2.1 is the part
+that meets it at either clock.
 
 10.3 Grid change
 ----------------

@@ -903,9 +903,9 @@ stream-source``); they change no stimulus and no check. The window is part
 of the locked limits of release 2.1's levels, and
 ``scripts/stream_window.py`` reads it back from a run's log.
 
-Over the stream a tile draws 13.69 mW at 833 ps and 12.87 mW at 889 ps
-(5.77 mW over the whole run at 833 ps), and the block 222.95 mW at 833 ps
-(96.46 mW over the whole run). The split of the IR limit is unchanged:
+Over the stream release 2.1's tile draws 13.69 mW at 833 ps and 12.83 mW
+at 889 ps (5.77 mW over the whole run at 833 ps), and the block 222.97 mW
+at 833 ps and 208.99 mW at 889 ps (96.46 mW over the whole run at 833 ps). The split of the IR limit is unchanged:
 0.5% in the tile and 1.5% in the top, 2% a rail.
 
 12.2 Levels

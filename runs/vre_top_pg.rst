@@ -16,11 +16,14 @@ on the released layouts, reinforces the top's grid where the drop sits as a
 metal-only change on release 2.0, and signs the result off at both clocks
 as release 2.1 (block specification, section 12).
 
-Every figure below was read from the development build of this work,
+Sections 2 to 4 were read from the first development build of this work,
 whose release 1.0, 1.1 and 2.0 layouts are those of their release runs
-(netlists equal file for file with release 2.0's release build). Sign-off
-is ``signoff`` 1.6d; each run named below has its own ``--out`` folder,
-and the tile runs ran with 4 threads, the tops' with 3 or 4.
+(netlists equal file for file with release 2.0's release build).
+Sections 5 to 7 were read from a second development build, made on a new
+machine with an empty ``build/`` from commit ``5b451d0``; later commits change sign-off configurations and
+documents only. Sign-off is
+``signoff`` 1.6d; each run named below has its own ``--out`` folder, and
+every run had 4 threads.
 
 2. The stream window
 ====================
@@ -120,18 +123,18 @@ whole run.
 3.3 Tops
 --------
 
-==========================  ==============  ==============  ==============  ==============
-Figure (TT)                 Release 1.0     Release 1.1     Release 2.0     Release 2.0
-                            889 ps, stream  889 ps, stream  833 ps, stream  833 ps, whole
-==========================  ==============  ==============  ==============  ==============
-Block power                 209.54 mW       209.58 mW       222.95 mW       96.46 mW
-  16 tiles                  205.94 mW       205.94 mW       219.00 mW       92.28 mW
-  top's own cells           3.59 mW         3.64 mW         3.95 mW         4.18 mW
-Supply current a rail       299.3 mA        299.4 mA        318.5 mA        137.8 mA
-IR drop, top, VDD           1.91% (13.4 mV) 1.91% (13.4 mV) 2.03% (14.2 mV) 0.87%
-IR drop, top, VSS           2.08% (14.5 mV) 2.08% (14.5 mV) 2.21% (15.4 mV) 0.94%
-Tile and top together       2.31%           2.31%           2.44%           1.12%
-==========================  ==============  ==============  ==============  ==============
+==========================  ================  ================  ================  ================
+Figure (TT)                 Release 1.0       Release 1.1       Release 2.0       Release 2.0
+                            889 ps, stream    889 ps, stream    833 ps, stream    833 ps, whole
+==========================  ================  ================  ================  ================
+Block power                 209.54 mW         209.58 mW         222.95 mW         96.46 mW
+  16 tiles                  205.94 mW         205.94 mW         219.00 mW         92.28 mW
+  top's own cells           3.59 mW           3.64 mW           3.95 mW           4.18 mW
+Supply current a rail       299.3 mA          299.4 mA          318.5 mA          137.8 mA
+IR drop, top, VDD           1.91% (13.4 mV)   1.91% (13.4 mV)   2.03% (14.2 mV)   0.87%
+IR drop, top, VSS           2.08% (14.5 mV)   2.08% (14.5 mV)   2.21% (15.4 mV)   0.94%
+Tile and top together       2.31%             2.31%             2.44%             1.12%
+==========================  ================  ================  ================  ================
 
 Runs: ``vre_top_r10_stream``, ``vre_top_r11_stream``, ``vre_top_r20_stream``;
 the whole-run column is release 2.0's. Each top fails its 1.5% over the
@@ -183,21 +186,21 @@ the command's drop as built (14.235 and 15.447 mV, against the command's
 14.2 and 15.4 mV), and a group's share is what it takes off the drop at
 the worst point. The shares of a mesh do not add up to 100%.
 
-==================================  ================  ================
-Layer group made ideal              VDD, at the worst VSS, at the worst
-                                    point (share)     point (share)
-==================================  ================  ================
-As built                            14.235 mV         15.447 mV
-M9 landings and straps              10.223 mV (28%)   11.271 mV (27%)
-M8 to M9 cuts                       13.069 mV (8%)    14.118 mV (9%)
-M8 straps                           6.920 mV (51%)    6.741 mV (56%)
-M7 straps and M7 to M8 cuts         8.246 mV (42%)    8.324 mV (46%)
-M6 straps and M6 to M7 cuts         10.857 mV (24%)   11.908 mV (23%)
-M5 to M6 cuts into the tiles        14.019 mV (2%)    15.222 mV (2%)
-Tiles' M5 straps                    6.005 mV (58%)    7.147 mV (54%)
-Top's M2 to M5 stacks               14.234 mV (0%)    15.445 mV (0%)
-Top's M1 and M2 rails               13.241 mV (7%)    14.133 mV (9%)
-==================================  ================  ================
+==================================  ==================  ==================
+Layer group made ideal              VDD, at the worst   VSS, at the worst
+                                    point (share)       point (share)
+==================================  ==================  ==================
+As built                            14.235 mV           15.447 mV
+M9 landings and straps              10.223 mV (28%)     11.271 mV (27%)
+M8 to M9 cuts                       13.069 mV (8%)      14.118 mV (9%)
+M8 straps                           6.920 mV (51%)      6.741 mV (56%)
+M7 straps and M7 to M8 cuts         8.246 mV (42%)      8.324 mV (46%)
+M6 straps and M6 to M7 cuts         10.857 mV (24%)     11.908 mV (23%)
+M5 to M6 cuts into the tiles        14.019 mV (2%)      15.222 mV (2%)
+Tiles' M5 straps                    6.005 mV (58%)      7.147 mV (54%)
+Top's M2 to M5 stacks               14.234 mV (0%)      15.445 mV (0%)
+Top's M1 and M2 rails               13.241 mV (7%)      14.133 mV (9%)
+==================================  ==================  ==================
 
 The tiles' M5 straps take the largest share because of how the command
 draws a tile's current: its current file shows each tile's current
@@ -287,3 +290,172 @@ as the grid build does.
   release 2.0's tile, and no more.
 - The clock nets: no signal wire changed, so every clock net keeps its
   routes; the new metal changes only the coupling of the wires under it.
+
+5. Sign-off of release 2.1
+==========================
+
+The four levels were judged whole on the second development build (``make
+pg-tile-signoff-g1200`` and so on, each tile before its top), every run
+with ``--record``, which wrote the rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS vre_tile_g1200_pg: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vre_tile_g1125_pg: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vre_top_g1200_pg: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS vre_top_g1125_pg: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The tops' notes and items of power and IR::
+
+    vre_top_g1200_pg
+    note: activity is counted from 877.566 to 1089.98 ns of the run's 2656.3
+    note: each vre_tile counts with the 13.69 mW of its own run
+    ir drop/VDD pass 1.3007 % (at most 1.5), 9.1 mV at g_lane[0].u_tile (37.968, 257.175)
+    ir drop/VSS pass 1.2356 % (at most 1.5), 8.65 mV at g_lane[8].u_tile (37.776, 34.425)
+
+    vre_top_g1125_pg
+    note: activity is counted from 936.562 to 1163.26 ns of the run's 2726.3
+    note: each vre_tile counts with the 12.83 mW of its own run
+    ir drop/VDD pass 1.219 % (at most 1.5), 8.53 mV at g_lane[0].u_tile (37.968, 257.175)
+    ir drop/VSS pass 1.1581 % (at most 1.5), 8.11 mV at g_lane[8].u_tile (37.776, 34.425)
+
+Each top counts the tile run of its own clock and window
+(``vre_tile_g1200_pg``: 13.687 mW, 877.566 to 1089.98 ns;
+``vre_tile_g1125_pg``: 12.829 mW, 936.562 to 1163.26 ns). The figures of
+the four runs:
+
+==========================  ================  ================  ================  ================
+Figure                      Tile, 833 ps      Top, 833 ps       Tile, 889 ps      Top, 889 ps
+==========================  ================  ================  ================  ================
+Setup at SS, func           +10.0 ps          +21.1 ps          +66.0 ps          +59.6 ps
+Hold at FF, func            +3.4 ps           +13.2 ps          +3.4 ps           +13.2 ps
+Power over the stream (TT)  13.687 mW         222.97 mW         12.829 mW         208.99 mW
+  top's own cells                             3.97 mW                             3.73 mW
+Supply current a rail       19.6 mA           318.5 mA          18.3 mA           298.6 mA
+IR drop, VDD                0.235%            1.301% (9.1 mV)   0.220%            1.219% (8.5 mV)
+IR drop, VSS                0.210%            1.236% (8.7 mV)   0.197%            1.158% (8.1 mV)
+Tile and top, worst rails                     1.54% (10.8 mV)                     1.44% (10.1 mV)
+Throughput                                    19.208 G/s                          17.998 G/s
+Frozen keeps                4 of 4, 0         4 of 4, 0         4 of 4, 0         4 of 4, 0
+                            changes           changes           changes           changes
+==========================  ================  ================  ================  ================
+
+Tile and top together add the tile's worst rail to the top's worst rail
+(0.235% and 1.301% at 833 ps, 0.220% and 1.219% at 889 ps), within 2% a
+rail with 0.46% and 0.56% to spare. The top's ``frozen`` reports
+``nets_rerouted`` 2, ``cells_added`` 0 and ``cells_moved`` 0; the two nets
+are VDD and VSS (section 6). Clock-pin slew at TT is 58.271 ps on
+``u_status.late_pair[1]`` at both clocks, port-register skew 26.0 ps at SS
+(limits 41.65 ps at 833 ps and 44.45 ps at 889 ps), DRC passes in the
+default draw (192 of 960 windows; 236,801 markers in 19 stock rules, not
+judged), routing has 0 violations and 0 shorts, and LVS traces every net.
+
+The three worst setup paths at SS and hold paths at FF in functional mode
+(``make worst-paths``) are those of release 2.0 at 833 ps: the tile's
+``drop_pulse`` flop to its port (+10.0 ps) and ``bcast_eos`` into the
+``atom_gate`` clock gates (+17.3, +18.4 ps); the tile's hold on
+``rst_core`` and ``group_en`` from the spine's registers (+3.4, +4.4,
++4.5 ps); the top's result buffer read select into ``total_out`` (+21.1,
++21.8, +23.4 ps); and the top's hold from the tiles' sums into the adder
+tree and ``stall`` into its port register (+13.2, +13.4, +15.1 ps). At
+889 ps the top's worst setup paths are on the scan ports in functional
+mode (+59.6 ps ``scan_in[2]`` into ``g_lane[0].u_tile``, +64.3 and +65.1
+ps into ``scan_out[64]`` and ``scan_out[65]``), which release 1.x's
+constraints time at 889 ps.
+
+6. Own checks of release 2.1
+============================
+
+All run on the second development build, each with its make target:
+
+===========================================  ========================================================  =======
+Check                                        Result                                                    Verdict
+===========================================  ========================================================  =======
+Flat timing, 833 ps, func, SS / FF           setup +10.5 / +169.2 ps, hold +19.8 / +5.6 ps             pass
+Flat timing, 833 ps, shift, SS / FF          setup +309.5 / +513.3 ps, hold +29.9 / +7.7 ps            pass
+Flat timing, 889 ps, func, SS / FF           setup +44.1 / +202.8 ps, hold +19.8 / +5.6 ps             pass
+Flat timing, 889 ps, shift, SS / FF          setup +365.5 / +569.3 ps, hold +29.9 / +7.7 ps            pass
+Insertion, SS / FF (limit 595 ps)            377.3 to 530.0 ps / 235.3 to 325.5 ps                     pass
+Skew across the tiles, SS / FF (100 ps)      45.6 / 32.2 ps                                            pass
+Mean arrival at the top's flops, SS / FF     446.4 ps (+7.6) / 274.5 ps (+4.6) against 438.8           pass
+                                             and 269.9 ps, window 10 ps, at both clocks
+SLVT share, top's own / block / tile         5.96% / 19.28% / 20.17% (limit 35%)                       pass
+Gated tile flops                             99.07% (limit 85%)                                        pass
+Spine utilization                            67.0% (56 to 70%), 18,844 fenced cells inside             pass
+Scan shift                                   72 of 72 chains                                           pass
+Four-state after reset                       no unknown control output, release 2.1's sources          pass
+Top's M5 to M6 vias on every tile strap      16 tiles, 448 straps, 12 vias on each, 5,376              pass
+Nets routed again                            25,406 nets (972 clock nets): VDD and VSS only,           pass
+                                             0 signal nets, 0 clock nets
+Stream window of the tile runs               256 edges, 255 periods, at 833 and 889 ps                 pass
+===========================================  ========================================================  =======
+
+Targets: ``pg-flat-timing-g1200``, ``pg-flat-timing-g1125``,
+``pg-clock-insertion-g1200``, ``pg-clock-insertion-g1125``,
+``pg-top-checks``, ``g1200-tile-checks`` (the tile is release 2.0's),
+``pg-four-state``, ``pg-tile-vias``, ``pg-rerouted``,
+``pg-stream-window``. The clock figures are the same at both clocks,
+because one layout and one tree serve both. ``check_rerouted.py`` reads::
+
+    25406 nets compared (972 clock nets): 2 supply nets and 0 signal nets with new routes, 0 of them clock nets
+    supply nets with new routes: VDD VSS
+    REROUTED PASS
+
+7. Thin margins of release 2.0, before and after
+================================================
+
+Release 2.0's thinnest margins, which no cell change may repair in this
+release, against release 2.1 at 833 ps:
+
+=========================================  ===============  ===============
+Margin                                     Release 2.0      Release 2.1
+=========================================  ===============  ===============
+Tile hold at FF                            +3.4 ps          +3.4 ps
+Flat hold at FF, func                      +5.2 ps          +5.6 ps
+Flat setup at SS, func                     +9.6 ps          +10.5 ps
+Clock-pin slew at TT (limit 60 ps)         58.3 ps          58.3 ps
+Mean arrival at SS against release 1.x     +7.9 ps          +7.6 ps
+Top setup at SS / hold at FF               +21.2 / +12.5    +21.1 / +13.2
+                                           ps               ps
+=========================================  ===============  ===============
+
+No margin got thinner by more than 0.1 ps. The tile is unchanged, and the
+top's flops, tree and signal wires are as released, so what changes is
+the coupling of the wires under the new M6, M8 and M9 metal, which the
+final stage extracted again. Flat hold and setup moved by 0.4 and 0.9 ps
+and the mean arrival by 0.3 ps, all toward more margin.
+
+8. Candidates for power recovery
+================================
+
+The stream power of release 2.0's tile at 833 ps (``vre_tile_r20_stream``,
+13.687 mW) was split by instance group in the same session, with the
+command's activity and parasitics. The accumulator bank and the
+multipliers draw two thirds of it:
+
+==============================  ============  ===================
+Group                           mW a tile     Of which in logic
+==============================  ============  ===================
+Accumulator bank                4.67          2.83
+Multipliers                     4.55          3.09
+Pipeline registers              1.44
+Clock buffers                   0.88
+Hold buffers                    0.29
+Other units                     1.86
+==============================  ============  ===================
+
+The following candidates are estimated against those figures for the
+whole block (16 tiles). None is made in release 2.1, because each changes
+cells and so breaks the metal-only keep of this release.
+
+==============================================  ================  ==========================================
+Candidate                                       Saving (block)    Basis
+==============================================  ================  ==========================================
+Carry-save accumulation, one carry-propagate    10 to 20 mW       15 to 25% of the bank's 74.7 mW; the
+add at the step's end                                             56-bit carry chains toggle every cycle
+4:2 compressors in the multipliers' trees       5 to 10 mW        7 to 14% of the multipliers' 72.8 mW;
+                                                                  Booth recoding is already shared
+Operand isolation of idle lanes                 up to 8 mW        only outside the stream; every lane
+                                                                  takes a pair in the stream window
+Clock tree with fewer, larger buffers           3 to 5 mW         a quarter to a third of 14.1 mW of
+                                                                  clock buffers across the tiles
+Useful skew instead of hold buffers             up to 4.6 mW      the hold buffers' 0.29 mW a tile
+==============================================  ================  ==========================================

@@ -296,6 +296,88 @@ Open at release 2.0, and stated so:
   release bars, there is no LVS device extraction, the IR drop is static,
   and no capture mode was timed.
 
+## Release 2.1
+
+Release 2.1 is release 2.0 with a power grid that holds the pair stream,
+the block's operating point, and one layout at each level serves the
+1.2 GHz part (833 ps) and the 1.125 GHz part (889 ps). Power and static IR
+are judged over the stream: the last step of the testbench's `workload`
+run, 256 edges on which all 16 lanes take a pair, printed by the
+monitor's display lines (`stream/stream_tb.patch`) and read by the
+command as `stream_from_ns` and `stream_to_ns` (block specification,
+section 12; integration notes, section 10). Releases 1.0 to 2.0 judged the
+whole run's average, which understates the stream about 2.3 times.
+
+What changed is the top's supply metal, made on release 2.0's routed top
+as a metal-only stage (`flow/vre_top/pg_grid.py`, `make pg-top-gds`): one
+M6 strap of each net across every tile beside its centre line with a via
+at every crossing with the tile's M5 straps, M8 straps every 3 um with
+the nets alternating (48 a net in place of 29), and 27 more M9 straps in
+the free columns. No cell, pin or signal wire changed. The tile is
+release 2.0's, whose drop over the stream is 0.24%. The levels are
+`vre_tile_g1200_pg` and `vre_top_g1200_pg` at 833 ps, and
+`vre_tile_g1125_pg` and `vre_top_g1125_pg` at 889 ps, each top counting
+the tile run at its own clock and window.
+
+Release 2.1's figures below are those of its development build (the
+second, made with an empty `build/` from commit `5b451d0`;
+`runs/vre_top_pg.rst`, sections 5 to 7), whose whole runs of all four
+levels ended **SIGNOFF PASS** (tiles 28 passed, tops 30 passed, each with
+`--record`) and whose own checks all passed. Release 2.1 is not yet
+released: its release run, one `make signoff` on a fresh clone of the
+release commit and then `--release` on all four levels, has not been
+made.
+
+The targets against release 2.1's development runs:
+
+| Target | Limit | 833 ps | 889 ps | Run |
+|---|---|---|---|---|
+| Tile, whole sign-off | SIGNOFF PASS | PASS, 28 passed; setup +10.0 ps SS, hold +3.4 ps FF | PASS, 28 passed; setup +66.0 ps SS, hold +3.4 ps FF | `vre_tile_g1200_pg`, `vre_tile_g1125_pg` |
+| Top, whole sign-off | SIGNOFF PASS | PASS, 30 passed; setup +21.1 ps SS, hold +13.2 ps FF | PASS, 30 passed; setup +59.6 ps SS, hold +13.2 ps FF | `vre_top_g1200_pg`, `vre_top_g1125_pg` |
+| Frozen keeps against release 2.0 (base layers, pins, pin order, outline) | 0 changes | 0 changes at both levels | 0 changes at both levels | the four whole runs |
+| Power over the stream at TT | as stated | 222.97 mW, 13.69 mW a tile, 318.5 mA a rail | 208.99 mW, 12.83 mW a tile, 298.6 mA a rail | `vre_top_*_pg`, `vre_tile_*_pg` |
+| Static IR over the stream, tile | 0.5% | 0.235% | 0.220% | `vre_tile_*_pg` |
+| Static IR over the stream, top, VDD / VSS | 1.5% | 1.30% / 1.24% | 1.22% / 1.16% | `vre_top_*_pg` |
+| Tile and top, worst rails | 2% a rail | 1.54% | 1.44% | the same runs |
+| Throughput | 19.2 / 18.0 G pairs/s | 19.208 G pairs/s | 17.998 G pairs/s | `vre_top_*_pg` |
+| Function; line and branch coverage; mutants, all and control | every total exact; 90%; 85%, 70% | bench 16 of 16 (top); 100% and 100%; 30 of 30 and 20 of 20 at both levels | the same | the four whole runs |
+| Flat timing, func, SS / FF | met | setup +10.5 / +169.2 ps, hold +19.8 / +5.6 ps | setup +44.1 / +202.8 ps, hold +19.8 / +5.6 ps | `make pg-flat-timing-*` |
+| Flat timing, shift, SS / FF | met | setup +309.5 / +513.3 ps, hold +29.9 / +7.7 ps | setup +365.5 / +569.3 ps, hold +29.9 / +7.7 ps | `make pg-flat-timing-*` |
+| Mean arrival at the top's registers | within 10 ps of 438.8 ps (SS), 269.9 ps (FF) | 446.4 ps (+7.6), 274.5 ps (+4.6) | the same tree | `make pg-clock-insertion-*` |
+| Insertion, skew across the tiles | 595 ps, 100 ps | 377.3 to 530.0 ps, 45.6 ps SS; 235.3 to 325.5 ps, 32.2 ps FF | the same tree | `make pg-clock-insertion-*` |
+| Clock-pin slew at TT; port-register skew | 60 ps; 41.65 / 44.45 ps | 58.3 ps; 26.0 ps | 58.3 ps; 26.0 ps | `vre_top_*_pg` |
+| Nets routed again | no clock or signal net | VDD and VSS only (0 of 972 clock nets) | one layout | `make pg-rerouted` |
+| Top's M5 to M6 vias on every tile strap | at least one | 12 on each of 448 straps (5,376) | one layout | `make pg-tile-vias` |
+| SLVT share; gated tile flops | 35%; 85% | 5.96% top, 19.28% block, 20.17% tile; 99.07% | one layout | `make pg-top-checks`, `make g1200-tile-checks` |
+| Spine utilization; scan shift; four-state | 56 to 70%; every chain; no unknown | 67.0%; 72 of 72; pass | one layout | `make pg-top-checks`, `make pg-four-state` |
+| DRC, routing, LVS | clean | clean in the default draw (236,801 stock markers not judged), 0 routing violations, LVS pass | the same | `vre_top_*_pg` |
+
+Release 2.1's thin margins are release 2.0's, none thinner by more than
+0.1 ps (record, section 7): tile hold +3.4 ps at FF, flat hold +5.6 ps at
+FF, flat setup +10.5 ps at SS, clock-pin slew 58.3 of 60 ps, mean arrival
++7.6 ps of its 10 ps window. The record lists candidates for power
+recovery with their estimated savings (section 8); none is made in this
+release, since each changes cells.
+
+Open at release 2.1, and stated so:
+
+- The release run has not been made, so release 2.1 is not released.
+- The tile levels' `[frozen]` tables start from the final DEF of the
+  same build's release 2.0 tile, because the command refuses a start that
+  is the final database file itself. Release 2.1's tile is that layout, so
+  the keeps hold by construction.
+- The hand-off SDCs are the 1.2 GHz part's; the 1.125 GHz part uses
+  release 1.x's top constraints and `constraints/vre_tile_g1125_func.sdc`
+  with the same views (integration notes, section 10.4).
+- The IR check draws each tile's current at the tile's centre line on
+  every M5 supply strap; the grid was shaped to that model (block
+  specification, section 12.3), and a tile's current spread over its rails
+  would reach the top's straps by shorter paths.
+- Everything listed open for releases 1.x and 2.0 above that the grid does
+  not touch stays open: DRC is judged on the drawn windows only,
+  `scan_out` is not checked in functional mode, there is no LVS device
+  extraction, the IR drop is static, and no capture mode was timed.
+
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command;
