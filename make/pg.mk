@@ -212,3 +212,15 @@ pg-four-state: build/pg/source/patched.sha256
 pg-stream-window:
 	python3 scripts/stream_window.py build/signoff/vre_tile_g1200_pg_full/activity/run.log --period-ns 0.833
 	python3 scripts/stream_window.py build/signoff/vre_tile_g1125_pg_full/activity/run.log --period-ns 0.889
+
+# ----------------------------------------------------------------------------
+# Picture of release 2.1's supply metal
+# ----------------------------------------------------------------------------
+
+runs/vre_top_pg_grid.png: $(PG_TOP_RESULTS)/6_final.odb flow/vre_top/picture.tcl
+	$(G_TOP_PICTURE) RUN_LOG_NAME_STEM=picture_pg_grid PICTURE_ODB=$< PICTURE_WIDTH=800 \
+	    PICTURE_FILE=$(G_TOP_WORK)/pg_grid_picture.png PICTURE_HIDDEN='M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 V6 M7 V7'
+	convert $(G_TOP_WORK)/pg_grid_picture.png -colors 16 $@
+
+.PHONY: pg-picture
+pg-picture: runs/vre_top_pg_grid.png

@@ -43,6 +43,8 @@ vre_top_g1200 1        GDS             +17.4     0         +16.0      0         
 vre_top_g1200 2        GDS, sign-off   +21.2     0         +12.5      0         0              3,260.3
 vre_tile_g1200 2       GDS, release    +10.0     0         +3.4       0         0              2,903.5
 vre_top_g1200 3        GDS, release    +21.2     0         +12.5      0         0              3,260.3
+vre_top_pg 1, 833 ps   GDS, sign-off   +21.1     0         +13.2      not run   0              3,260.3
+vre_top_pg 1, 889 ps   GDS, sign-off   +59.6     0         +13.2      not run   0              3,260.3
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -94,3 +96,11 @@ levels with the files of tile run 1 and top run 2, rebuilt release 1.0 and
 the ECO of release 1.1 beside them, passed every whole sign-off run and
 own check of the three releases and their hand-off checks, and passed the
 release bars on both grade levels (``vre_top_g1200.rst``, section 8).
+
+The rows of ``vre_top_pg`` are release 2.1's top at its two clocks
+(``vre_top_pg.rst``): one layout, release 2.0's routed top with the supply
+metal of ``flow/vre_top/pg_grid.py`` added by a metal-only stage, so it
+has no routing of its own (overflow not run), and its cell area is
+release 2.0's. Its figures are those of the whole runs of
+``vre_top_g1200_pg`` and ``vre_top_g1125_pg`` on the second development
+build, both SIGNOFF PASS.

@@ -328,6 +328,8 @@ released: its release run, one `make signoff` on a fresh clone of the
 release commit and then `--release` on all four levels, has not been
 made.
 
+![Release 2.1: the top's supply metal on M6, M8 and M9 over the tiles (drawn from the development build's database)](runs/vre_top_pg_grid.png)
+
 The targets against release 2.1's development runs:
 
 | Target | Limit | 833 ps | 889 ps | Run |
@@ -402,10 +404,15 @@ unit testbench, the worst-path table on a written report (and its failure
 on a cut one), and `signoff --early` on the placed tile and on the
 synthesized netlists of the top and of the ECO's patched RTL, and the
 grade's patched copy, benches, tile placement, floorplan and start checks,
-top synthesis and `--early` runs. The flow steps run one after another in
+top synthesis and `--early` runs, and release 2.1's: the copies with the
+stream window, `signoff --only lock,design,bench` on its four levels, the
+window read back from the benches at 833 and 889 ps (and its failure on a
+log without its end), the tile via count on a small top (and its failure
+with one strap's vias left out) and the rerouted-net check's failure on a
+clock net routed again. The flow steps run one after another in
 one lane, beside a lane for the top's mutant run and a lane for the
 benches and the checks on bad inputs, each with a fixed `signoff -j`. It
-prints each step's time, then `N passed, N failed`, and takes about 15
+prints each step's time, then `N passed, N failed`, and takes about 16
 minutes.
 
 ## Build
@@ -441,6 +448,7 @@ minutes.
 | `make stream-measure` | power and IR over the pair stream on the released layouts of releases 1.0, 1.1 and 2.0, and the four steps of release 2.0's workload beside it |
 | `make ir-split-r20`, `make ir-split-pg`, `make ir-split-tile` | the drop over the stream solved with one layer group ideal at a time (`scripts/ir_split.py`), on release 2.0's top, release 2.1's top and the tile |
 | `make pg-top-grid`, `make pg-top-gds` | release 2.1's metal on release 2.0's routed top (`flow/vre_top/pg_grid.py`), and its final stages and GDS (variant `pg` in `build/vre_top_g1200`) |
+| `make pg-picture` | the picture of release 2.1's supply metal, `runs/vre_top_pg_grid.png` |
 | `make pg-tile-signoff-g1200`, `make pg-tile-signoff-g1125`, `make pg-top-signoff-g1200`, `make pg-top-signoff-g1125` | release 2.1's four whole sign-off runs, each tile before its top |
 | `make pg-flat-timing-g1200`, `make pg-flat-timing-g1125`, `make pg-clock-insertion-g1200`, `make pg-clock-insertion-g1125` | flat timing and the clock of release 2.1 at 833 and 889 ps |
 | `make pg-tile-vias`, `make pg-rerouted`, `make pg-top-checks`, `make pg-four-state`, `make pg-stream-window` | the top's M5 to M6 vias on every tile strap, the nets of release 2.1's top routed again against release 2.0's, SLVT, spine and scan shift on release 2.1's top, four-state on its sources, and the stream window of its tile runs |
