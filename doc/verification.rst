@@ -602,3 +602,11 @@ left out, ``tests/cases/tile_vias_case.py``), and
 release 2.0's and fails on any signal net, and any clock net, with new
 routes (seen failing in CI on a clock net routed again,
 ``tests/cases/rerouted_clock.def``).
+
+On release 2.1's development build the four levels' benches passed with
+the window in place (bench 16 of 16 at the tops, coverage 100% of lines
+and branches, mutants 30 of 30 and control 20 of 20 at every level), the
+window read back as 256 edges over 255 periods at 833 ps (877.566 to
+1089.981 ns) and at 889 ps (936.562 to 1163.257 ns), and both own checks
+passed: 12 vias on each of the 448 tile straps, and VDD and VSS the only
+nets with new routes (run record ``runs/vre_top_pg.rst``, section 6).
