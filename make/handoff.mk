@@ -260,6 +260,15 @@ SIGNOFF_THREADS ?= 4
 
 # The command exits 0 on SIGNOFF OPEN as well, so the step reads the
 # verdict from its report: only PASS passes.
+define signoff_verdict
+	python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print("verdict", v); sys.exit(v != "PASS")' \
+	    $(1)/report.json
+endef
+
+top-signoff: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/vre_top.toml -j $(NUM_CORES) --out $(TOP_SIGNOFF_OUT)
+	$(call signoff_verdict,$(TOP_SIGNOFF_OUT))
+
 eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v
 	signoff run signoff/vre_top_eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT)
 	$(call signoff_verdict,$(ECO_SIGNOFF_OUT))

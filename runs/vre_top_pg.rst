@@ -459,3 +459,67 @@ Clock tree with fewer, larger buffers           3 to 5 mW         a quarter to a
                                                                   clock buffers across the tiles
 Useful skew instead of hold buffers             up to 4.6 mW      the hold buffers' 0.29 mW a tile
 ==============================================  ================  ==========================================
+
+9. Release bars, earlier releases and hand-off on the development build
+=======================================================================
+
+9.1 Release bars
+----------------
+
+``signoff run --release`` on the four levels of the second development
+build, each with its own ``--out``, 4 threads, the tiles from 13:54 to
+14:12 and the tops from 14:12 to 15:13 beside other judging::
+
+    SIGNOFF PASS vre_tile_g1200_pg: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vre_tile_g1125_pg: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vre_top_g1200_pg: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vre_top_g1125_pg: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check compared every figure with ``runs/signoff.csv`` and
+passed at all four levels. The tiles' control mutants stand at 19 of 20
+under the release bars, as in release 2.0 (the known survivor of the
+top's bench, listed in the verification plan); the tops' are 20 of 20.
+These runs are not the release run of release 2.1, which has not been
+made.
+
+9.2 Releases 1.x and 2.0 judged on this build
+---------------------------------------------
+
+``make signoff-2.0`` and ``make signoff-1.x`` judged the earlier releases
+on the same build, once each, at 4 threads a step:
+
+==================  ===============  ==============================================================
+Target              Time             Result
+==================  ===============  ==============================================================
+``signoff-2.0``     12:46 to 14:28   10 of 10 judging steps passed; ``vre_tile_g1200`` SIGNOFF
+                                     PASS 29 passed, ``vre_top_g1200`` SIGNOFF PASS 31 passed;
+                                     HANDOFF PASS, 18 files
+``signoff-1.x``     @T1X@            @R1X@
+==================  ===============  ==============================================================
+
+Release 2.0's levels gave release 2.0's figures again (tile setup +10.0
+ps, hold +3.4 ps, 5.77 mW, IR 0.18%; top setup +21.2 ps, hold +12.5 ps,
+96.46 mW, IR 0.94%), so the grade's levels of this build are release
+2.0's.
+
+9.3 Hand-off
+------------
+
+``make handoff`` wrote release 2.1's views into ``build/handoff``
+(release 2.0's tile, release 2.1's top, the 1.2 GHz part's mode SDCs)::
+
+    vre_tile: 126 clock-to-output arcs at the lightest load, SS 261.6 to 370.2 ps, FF 147.2 to 202.5 ps, median SS/FF 1.78
+    vre_top: 360 clock-to-output arcs at the lightest load, SS 224.7 to 865.1 ps, FF 127.9 to 510.1 ps, median SS/FF 1.68
+    manifest: 18 files in build/handoff/manifest.sha256
+    HANDOFF PASS
+
+10. What is open
+================
+
+- The release run of release 2.1: one ``make signoff`` on a fresh clone of
+  the release commit with an empty ``build/``, then ``--release`` on all
+  four levels, recorded with step times and the worst paths of each level.
+- The tile levels' ``[frozen]`` tables start from the final DEF of the
+  same build's tile (section 4.2), so they hold by construction.
+- Only 192 of the top's 960 DRC windows are drawn in a run, as in every
+  release before.

@@ -323,7 +323,12 @@ Release 2.1's figures below are those of its development build (the
 second, made with an empty `build/` from commit `5b451d0`;
 `runs/vre_top_pg.rst`, sections 5 to 7), whose whole runs of all four
 levels ended **SIGNOFF PASS** (tiles 28 passed, tops 30 passed, each with
-`--record`) and whose own checks all passed. Release 2.1 is not yet
+`--record`) and whose own checks all passed. The release bars tried on
+the same layouts gave SIGNOFF PASS at all four levels (tiles 29 passed,
+tops 31 passed, the record check passing against `runs/signoff.csv`;
+record, section 9). On the same build `make signoff-2.0` and `make
+signoff-1.x` judged releases 2.0 and 1.x once each with their hand-off
+views. Release 2.1 is not yet
 released: its release run, one `make signoff` on a fresh clone of the
 release commit and then `--release` on all four levels, has not been
 made.
