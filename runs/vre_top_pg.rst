@@ -494,8 +494,22 @@ Target              Time             Result
 ``signoff-2.0``     12:46 to 14:28   10 of 10 judging steps passed; ``vre_tile_g1200`` SIGNOFF
                                      PASS 29 passed, ``vre_top_g1200`` SIGNOFF PASS 31 passed;
                                      HANDOFF PASS, 18 files
-``signoff-1.x``     @T1X@            @R1X@
+``signoff-1.x``     14:19 to 15:25   12 of 12 judging steps reported passed; ``vre_tile`` SIGNOFF
+                                     PASS 28 passed, ``vre_top_eco`` SIGNOFF PASS 31 passed;
+                                     HANDOFF PASS for releases 1.1 and 1.0, 18 files each;
+                                     ``top-signoff`` ran nothing (see below)
 ==================  ===============  ==============================================================
+
+The log of ``signoff-1.x`` shows ``make[2]: Nothing to be done for
+'top-signoff'``: the restructuring of ``make/handoff.mk`` for release 2.1
+had dropped the recipe of ``top-signoff`` and the definition of
+``signoff_verdict``, the line that fails a step whose report's verdict is
+not PASS. Release 1.0's top step therefore passed without a run, and the
+other whole-run steps ran the command without reading its verdict (each
+of their logs ends in SIGNOFF PASS, as quoted above). Both are restored;
+the verdict reader exits 1 on a report whose verdict is OPEN. Release
+1.0's top whole run was then made alone on the same build (``make
+top-signoff``, @TOP10@).
 
 Release 2.0's levels gave release 2.0's figures again (tile setup +10.0
 ps, hold +3.4 ps, 5.77 mW, IR 0.18%; top setup +21.2 ps, hold +12.5 ps,

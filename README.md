@@ -328,7 +328,9 @@ the same layouts gave SIGNOFF PASS at all four levels (tiles 29 passed,
 tops 31 passed, the record check passing against `runs/signoff.csv`;
 record, section 9). On the same build `make signoff-2.0` and `make
 signoff-1.x` judged releases 2.0 and 1.x once each with their hand-off
-views. Release 2.1 is not yet
+views; release 1.0's top step of `signoff-1.x` ran nothing, because its
+recipe had been dropped, and after the recipe was restored that whole run
+was made alone (record, section 9.2). Release 2.1 is not yet
 released: its release run, one `make signoff` on a fresh clone of the
 release commit and then `--release` on all four levels, has not been
 made.
