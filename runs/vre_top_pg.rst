@@ -509,7 +509,9 @@ other whole-run steps ran the command without reading its verdict (each
 of their logs ends in SIGNOFF PASS, as quoted above). Both are restored;
 the verdict reader exits 1 on a report whose verdict is OPEN. Release
 1.0's top whole run was then made alone on the same build (``make
-top-signoff``, @TOP10@).
+top-signoff``, 15:26 to 16:17): SIGNOFF PASS, 30 passed, with release 1.0's
+figures (setup +38.6 ps at SS, hold +19.4 ps at FF, 97.12 mW), and the
+verdict reader read PASS.
 
 Release 2.0's levels gave release 2.0's figures again (tile setup +10.0
 ps, hold +3.4 ps, 5.77 mW, IR 0.18%; top setup +21.2 ps, hold +12.5 ps,
