@@ -275,9 +275,10 @@ and 3.8 (Busy). The outcomes of the cases in which requests meet are given
 in the interface specification, section 3 (Lane and broadcast protocol).
 
 - A record or broadcast presented at edge e is taken exactly when ``stall``
-  was low at edge e - 2 and the core domain is out of reset. A record that
-  is not taken is presented again, so the skid buffer ahead of each lane
-  needs room for 2 records.
+  was low at edge e - 2 and the core domain is out of reset, apart from the
+  first three edges of a core reset, at which it may be taken (block
+  specification, section 4.1). A record that is not taken is presented
+  again, so the skid buffer ahead of each lane needs room for 2 records.
 - ``stall`` must be released without waiting for ``busy`` to fall. The token
   of an end-of-step command is frozen like a pair until it reaches T4, so a
   stall held until ``busy`` falls stops the drain and the block waits for
@@ -288,8 +289,9 @@ in the interface specification, section 3 (Lane and broadcast protocol).
   An end-of-step command presented while ``busy`` is high is ignored, and a
   pair taken then is not assured to be counted. From release 1.1 such a
   pair sets its lane's bit in ``LATE_PAIR`` (interface specification,
-  section 4.2), so a dispatch unit that breaks this rule can be found by
-  reading it after each step.
+  section 4.2), so a dispatch unit that presents a pair against this rule
+  can be found by reading it after each step. A command presented while
+  ``busy`` is high leaves no record.
 - ``busy`` falls at the edge that transfers the step's last total, so
   holding ``res_ready`` low delays the next step. The result buffer holds a
   whole step, so the drain itself never waits.
@@ -427,10 +429,10 @@ The register map adds ``LATE_PAIR`` at 0x010 (RW1C, one bit a lane), and
 reads 0 and answers an access to 0x010 with ``apb_pslverr`` high.
 
 Bit k is set when lane k's pair is taken while ``busy`` is high after an
-end-of-step command, that is when the dispatch unit broke the rule of
-section 5.2. Such a pair is not assured to be counted in any step
-(interface specification, section 3), so the totals of the step that was
-ending and of the next step are not assured either. The host reads
+end-of-step command, that is when the dispatch unit presented a pair
+against the rule of section 5.2. Such a pair is not assured to be counted
+in any step (interface specification, section 3), so the totals of the
+step that was ending and of the next step are not assured either. The host reads
 ``LATE_PAIR`` once ``busy`` has fallen after each step. A non-zero value
 marks both steps as suspect, and the host writes the value back to clear
 the bits that it read. A bit set on the same edge as

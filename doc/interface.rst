@@ -111,7 +111,9 @@ Pair taken while ``busy`` is high          not assured to be counted in any step
                                            ``LATE_PAIR`` bit (section 4.2)
 ``stall`` held high until ``busy`` falls   the drain never starts; not allowed
 ``res_ready`` low                          the total waits; the buffer holds a whole step
-Record or broadcast during a core reset    not taken
+Record or broadcast during a core reset,   not taken
+from the third edge after ``rst_core_n``
+is first sampled low
 =========================================  =================================================
 
 4. Registers
@@ -204,23 +206,30 @@ An access has a setup phase (``apb_psel`` high, ``apb_penable`` low) and an
 access phase that lasts until ``apb_pready`` is high. The request is sent
 at the first cycle of the access phase. ``apb_pready`` is high for one
 cycle when the acknowledge returns, with ``apb_prdata`` and
-``apb_pslverr`` valid in that cycle. It returns within 8 ``clk_apb``
-cycles of the setup phase, with ``clk_core`` running at its rate.
+``apb_pslverr`` valid in that cycle. ``apb_pready`` is sampled high at
+most 8 ``clk_apb`` edges after the edge that samples the setup phase, with
+``clk_core`` running at its rate.
 
-=======================================  ======================================
+=======================================  ============================================
 Case                                     Outcome
-=======================================  ======================================
+=======================================  ============================================
 Access during a core reset               completes, ``apb_pslverr`` high, no
                                          write, read data zero
-Access in the first cycle after a core   completes normally
-reset, once ``busy`` has fallen
-Access in progress when ``rst_apb_n``    abandoned, the write may or may not
-falls                                    land
-Access during an APB reset               ``apb_pready`` stays low until the
-                                         reset ends, then the access completes
+Access overlapping the start or the end  completes normally or with ``apb_pslverr``
+of a core reset                          high; a write that lands before the reset
+                                         is cleared by it
+Access whose setup phase comes after     completes normally
+the edge at which ``busy`` falls
+Access in progress when ``rst_apb_n``    if still presented, completes in the two
+falls                                    ``clk_apb`` cycles after the pin is first
+                                         sampled low, or after the reset ends; if
+                                         dropped, abandoned, and its write may or
+                                         may not land
+Access whose setup phase comes during    ``apb_pready`` stays low until the
+an APB reset                             reset ends, then the access completes
 Access in the first ``clk_apb`` cycle    completes normally
 after an APB reset
-=======================================  ======================================
+=======================================  ============================================
 
 5. Speed grades
 ===============

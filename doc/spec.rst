@@ -104,16 +104,19 @@ the OR of the sticky bits of word w over all lanes.
 Edges are rising edges of ``clk_core``, numbered e. A value presented at
 edge e is stable at the block's pins around edge e and is sampled there. A
 signal sampled high at edge e was high during the cycle that ends at edge e.
+An output that rises or falls at edge e changes after that edge and is
+first sampled with its new value at edge e + 1.
 
 3.2 Stall
 ---------
 
 ``stall`` freezes every lane on the same edge. A lane record or broadcast
 presented at edge e is taken exactly when ``stall`` was low at edge e - 2
-and the core domain is out of reset. A record that is not taken is ignored,
-and the dispatch unit presents it again. Stall-to-freeze and release are
-both 2 cycles, within the 4 allowed. The upstream skid buffers therefore
-need room for 2 records a lane.
+and the core domain is out of reset, apart from the first three edges of a
+core reset, at which it may be taken (section 4.1). A record that is not
+taken is ignored, and the dispatch unit presents it again. Stall-to-freeze
+and release are both 2 cycles, within the 4 allowed. The upstream skid
+buffers therefore need room for 2 records a lane.
 
 The path is as follows. ``stall`` enters the top's stall port register at
 edge e - 2, the stall register of every tile at edge e - 1, and at edge e
@@ -247,7 +250,9 @@ res_tag   4:0     word index w, 0 to 23, in increasing order
 
 The step number counts the end-of-step commands taken since the last core
 reset, starting from 0. The first total of a step is presented at edge
-e + 13 for a command taken at edge e, when no stage is frozen.
+e + 13 for a command taken at edge e, when no stage is frozen. Each later
+total is presented at the edge after the transfer of the one before, so
+with ``res_ready`` high total w is presented at edge e + 13 + w.
 
 3.8 Busy
 --------
@@ -279,7 +284,7 @@ synchronized request toggle, registers the address decode on the next
 edge, and runs the access on the edge after that. The decode stage was
 added because the address compare of every register, run in the cycle
 after the copy, missed setup by up to 80.5 ps on the routed top (top run
-5). An access still returns well within the 8 ``clk_apb`` cycles of the
+5). An access still returns well within the 8 ``clk_apb`` edges of the
 interface specification, section 4.3.
 
 - The group enables (reset value 4'b1111) decide which groups are summed.
@@ -316,15 +321,19 @@ sticky bits, the drain, the adder tree's valid bits, the result buffer
 Pipeline data registers are not reset. The reset opens every clock gate
 whose flops it must reach.
 
-``busy`` is high and ``res_valid`` low from the second edge after
+``busy`` is sampled high and ``res_valid`` low from the third edge after
 ``rst_core_n`` is first sampled low. ``busy`` falls at the second edge after
 ``rst_core_n`` is sampled high, when every tile is out of reset. The reset
 clears the valid bits whatever ``stall`` does, so ``stall`` may be high
 during and after a core reset.
 
-While the core domain is in reset, no lane record or broadcast is taken,
-``res_valid`` is low and ``busy`` is high. An APB access is still answered,
-with ``apb_pslverr`` high, no register written and ``apb_prdata`` zero. The
+A record or broadcast presented at the edge that first samples
+``rst_core_n`` low, or at either of the next two edges, may be taken. The
+reset clears its effects, and an i atom taken then does not count as the
+first i atom after the reset. From the third edge after ``rst_core_n`` is
+first sampled low, no lane record or broadcast is taken while the core
+domain is in reset. An APB access is still answered, with
+``apb_pslverr`` high, no register written and ``apb_prdata`` zero. The
 first pair or command may be presented at the first edge at which ``busy``
 is sampled low after the reset.
 
@@ -338,8 +347,8 @@ toggles apart. ``rst_apb_n`` must stay low for at least 4 ``clk_apb``
 cycles with both clocks running, so both ends are in reset together. It
 changes no control or status register and stops no core traffic.
 
-An access in progress when ``rst_apb_n`` falls is abandoned. Its write may
-or may not have reached its register. While the slave is in reset
+An access in progress when ``rst_apb_n`` falls ends as the interface
+specification, section 4.3, gives. While the slave is in reset
 ``apb_pready`` is low. An access whose setup phase is in the first
 ``clk_apb`` cycle after the slave leaves reset completes normally.
 
@@ -798,7 +807,7 @@ writes release 1.1's die, rows and pins from its final databases into
 ``g1200/start`` (a DEF and the outline settings of each level), and the
 grade's flows and its ``[frozen]`` checks start from those files, so that
 the grade's own run needs no rebuild of release 1.x. With the outline
-fixed, the cell area that a grade change adds must stay within 3% of
+fixed, the grade's cell area must stay within 3% of
 release 1.x's, so the starting utilization may rise from 58.0% to 59.7% in
 the tile and from 57.1% to 58.8% in the spine. The window reaches as far
 below, because synthesis maps the top for delay at the period: at 833 ps

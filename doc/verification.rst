@@ -51,8 +51,9 @@ Output                 Rule checked
                        total has been presented after a core reset
 first total            presented 13 edges after its command when no freeze
                        falls on the token, and never sooner
-``apb_pready``         high only in an access phase, within 8 ``clk_apb``
-                       cycles of the setup phase; low during an APB reset
+``apb_pready``         high only in an access phase, sampled high at most 8
+                       ``clk_apb`` edges after the edge that samples the setup
+                       phase; low from the fifth edge of an APB reset
 ``apb_prdata``,        zero outside ``apb_pready``; ``apb_prdata`` zero for a
 ``apb_pslverr``        write; read data and error as the register map gives
 =====================  =========================================================

@@ -248,7 +248,7 @@ and `vre_top_eco` ended SIGNOFF PASS (28, 30 and 31 passed, as in release
 | Mean arrival at the top's registers | within 10 ps of 438.8 ps (SS) and 269.9 ps (FF) | 446.7 ps (+7.9) and 274.8 ps (+4.9) | release run, flat and `clocks` |
 | Insertion, skew across the tiles | 595 ps, 100 ps | 376.6 to 530.4 ps, 45.6 ps at SS; 235.0 to 325.8 ps, 32.2 ps at FF | release run, flat |
 | Port budgets (lanes 400, broadcast 445, stall 485, result 355, busy 445 ps; APB 4.0 ns) | as stated | all in the mode SDCs; the sdc check passes (21 of 21) | release run (top run 3) |
-| Starting utilization | release 1.x's plus at most 3% | tile 58.01%, spine 55.53% | release run, start-area checks |
+| Starting utilization | within 3% of release 1.x's, above or below | tile 58.01%, spine 55.53% | release run, start-area checks |
 | Spine utilization after routing (own window) | 56 to 70% | 67.0% | release run |
 | SLVT share | 35% | 20.17% (tile), 5.96% (top's own cells), 19.28% (whole block) | release run |
 | Gated tile flops | 85% | 99.07% | release run |
