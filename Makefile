@@ -587,4 +587,4 @@ tile-checks: tile-slvt tile-gated tile-scan-shift
 # Checks across the hierarchy, hand-off views and the full sign-off run
 # ============================================================================
 
-include make/eco.mk make/flat.mk make/checks.mk make/handoff.mk make/units.mk make/g1200.mk make/stream.mk make/pg.mk
+include make/eco.mk make/flat.mk make/checks.mk make/handoff.mk make/units.mk make/g1200.mk make/stream.mk make/pg.mk make/apb.mk

@@ -734,3 +734,25 @@ The following were not run or not checked, and are stated so:
   figures.
 - The greatest arrival at the port registers is bounded, not reported
   (section 3).
+
+12. Release 2.2: control-port acknowledge
+=========================================
+
+Release 2.2 is release 2.1 with the control port's acknowledge mended
+(block specification, section 13). Its pins, pin order, outline, clocks,
+registers and cycle timing are release 2.1's, and so are its tile and its
+supply grid. Only the top's netlist and routes differ, by the cells that
+the ECO adds in the spine.
+
+A host that keeps its APB master running through an APB reset sees the
+difference. In releases 1.0 to 2.1 an access that the master drops at the
+reset can leave its acknowledge to complete the master's next access with
+the dropped access's data, so a write that the master starts as the
+reset begins may be lost, and a read may return another register's value.
+A host on those releases should start no access while ``rst_apb_n`` is
+low. From release 2.2 an acknowledge completes only the access that
+sent its request, as the interface specification, section 4.3, gives.
+
+``make handoff`` writes release 2.2's views into ``build/handoff``, with
+the same file names and constraints as release 2.1's (section 10.4).
+``make handoff-2.1`` writes release 2.1's.

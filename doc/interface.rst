@@ -206,7 +206,13 @@ An access has a setup phase (``apb_psel`` high, ``apb_penable`` low) and an
 access phase that lasts until ``apb_pready`` is high. The request is sent
 at the first cycle of the access phase. ``apb_pready`` is high for one
 cycle when the acknowledge returns, with ``apb_prdata`` and
-``apb_pslverr`` valid in that cycle. ``apb_pready`` is sampled high at
+``apb_pslverr`` valid in that cycle. An acknowledge completes only the
+access that sent its request, while the master still presents it, so an
+access that follows one dropped at an APB reset sends its own request once
+the dropped one's acknowledge has returned. This holds from release 2.2.
+In releases 1.0 to 2.1 that acknowledge completes the master's next access
+with the dropped access's read data and error, and the next access's own
+request is never sent. ``apb_pready`` is sampled high at
 most 8 ``clk_apb`` edges after the edge that samples the setup phase, with
 ``clk_core`` running at its rate.
 

@@ -285,7 +285,8 @@ edge, and runs the access on the edge after that. The decode stage was
 added because the address compare of every register, run in the cycle
 after the copy, missed setup by up to 80.5 ps on the routed top (top run
 5). An access still returns well within the 8 ``clk_apb`` edges of the
-interface specification, section 4.3.
+interface specification, section 4.3. From release 2.2 an acknowledge
+completes only the access that sent its request (section 13).
 
 - The group enables (reset value 4'b1111) decide which groups are summed.
   A write takes effect at T1 two edges after the register changes.
@@ -990,3 +991,68 @@ the mean clock arrival at the top's flops stays within 10 ps of release
 1.x's; and when no clock net is among the rerouted nets. Release 1.x's
 layouts stay as released; their figures over the stream are stated as
 open, with release 2.1 as the 1.125 GHz part that meets them.
+
+
+13. Release 2.2: control-port acknowledge
+=========================================
+
+13.1 Function
+-------------
+
+The slave sends an access's request at the first cycle of its access
+phase and holds further requests while one is outstanding (section 3.9).
+When an APB reset makes the master drop an access before its acknowledge
+returns, the request stays outstanding until the slave's own reset acts,
+two ``clk_apb`` edges after the pin is first sampled low. In releases 1.0
+to 2.1 an acknowledge that returned in that window was taken as the
+answer to whatever access the master then presented: the master's next
+access completed with the dropped access's read data and error, without
+its own request, so a write was lost and a read returned another
+register's value. The same acknowledge raised ``apb_pready`` with
+``apb_psel`` low when the master stayed idle.
+
+Release 2.2 adds an owner flop to the slave. It is set by the cycle that
+sends a request and kept while the master presents the same access
+(``apb_psel`` and ``apb_penable`` high, ``apb_pready`` low). An
+acknowledge raises ``apb_pready``, ``apb_prdata`` and ``apb_pslverr``
+only while its owner is set and the access is presented. The acknowledge
+of a dropped access therefore completes nothing, and the master's next
+access waits for it and then sends its own request, within the response
+bound of the interface specification, section 4.3. The change is in the
+top's spine alone; the tile, the ports, the registers and the core end of
+the handshake are unchanged.
+
+One case stays: when the master drops an access at the very edge at which
+its ``apb_pready`` is sampled, the response flops were loaded on the edge
+before, while the access was still presented, so ``apb_pready`` is high in
+the cycle after the drop. Nothing completes on it, because the next access
+is in its setup phase or no access is presented.
+
+13.2 Implementation as an ECO
+-----------------------------
+
+The change is an ECO on the routed top of release 2.1, as ``make``
+rebuilds it. The RTL and testbench changes are patches
+(``eco/apb_drop_rtl.patch``, ``eco/apb_drop_tb.patch``) that ``make
+apb-source`` applies to a copy of release 2.1's sources, and the patched
+RTL is synthesized as the top was, so that equivalence compares the ECO
+layout with the change as written.
+
+In the released netlist the three response flops of the slave take the
+acknowledge through one NAND2 of the slave's live reset and the
+acknowledge event. The ECO gives that gate a new output net and drives the
+released net from an OR3 of it, the owner flop's inverse and the inverse
+of the access phase, so every response flop sees the new term without a
+change of its own. The owner flop is a scan flop on the response flops'
+clock net and scan enable, stitched into their chain after
+``apb_pready``'s flop, and its next state is formed by three gates from
+the released start and access nets. Every start cell is locked, the new
+cells are legalized into the spine, the touched nets are routed again,
+and hold is repaired on the new nets alone.
+
+The ECO has its own sign-off configurations at both clocks,
+``vre_top_g1200_apb`` (833 ps) and ``vre_top_g1125_apb`` (889 ps), with
+release 2.1's locked limits, a ``[frozen]`` table that keeps the pins,
+their order, the outline and the placement of release 2.1's top, and
+goals of its own: no cell removed or moved and at most 100 cells added.
+Each top's ``[[macro]]`` reads release 2.1's tile run at its clock.

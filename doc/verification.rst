@@ -53,7 +53,7 @@ first total            presented 13 edges after its command when no freeze
                        falls on the token, and never sooner
 ``apb_pready``         high only in an access phase, sampled high at most 8
                        ``clk_apb`` edges after the edge that samples the setup
-                       phase; low from the fifth edge of an APB reset
+                       phase; low during an APB reset
 ``apb_prdata``,        zero outside ``apb_pready``; ``apb_prdata`` zero for a
 ``apb_pslverr``        write; read data and error as the register map gives
 =====================  =========================================================
@@ -611,3 +611,49 @@ window read back as 256 edges over 255 periods at 833 ps (877.566 to
 1089.981 ns) and at 889 ps (936.562 to 1163.257 ns), and both own checks
 passed: 12 vias on each of the 448 tile straps, and VDD and VSS the only
 nets with new routes (run record ``runs/vre_top_pg.rst``, section 6).
+
+11. Release 2.2
+===============
+
+Release 2.2 (block specification, section 13) mends the control port's
+acknowledge. Its sources are release 2.1's with two patches applied on
+top by ``make apb-source``: ``eco/apb_drop_rtl.patch`` on the slave and
+``eco/apb_drop_tb.patch`` on the testbench. The test patch adds to the
+``apb_reset`` run three reads that the master drops at an APB reset,
+driven cycle by cycle at the pins:
+
+=====================  ==========================================================
+``clk_apb`` edge       Pins
+=====================  ==========================================================
+s                      setup phase of the read
+s + 1, s + 2           access phase; ``rst_apb_n`` falls after s + 2
+s + 3                  access phase, ``rst_apb_n`` first sampled low
+s + 4                  the read dropped; setup phase of a write of ``GROUP_EN``,
+                       or no access
+s + 5 on               access phase of the write, held over the reset, which
+                       ends after s + 8
+=====================  ==========================================================
+
+The reads are of ``LATE_PAIR`` and ``INFO``, each followed by a write
+(0xA, then 0x5), and of tile 10's ``DROP_COUNT``, followed by no access.
+The test fails the run when the write completes while ``rst_apb_n`` is
+low, when it completes with ``apb_prdata`` or ``apb_pslverr`` other than
+zero, or when it has not completed 64 cycles after its setup phase, and
+it reads ``GROUP_EN`` and ``INFO`` back after each case. The monitor of
+section 1 fails ``apb_pready`` high outside an access phase, which the
+idle case meets if the dropped read's acknowledge raises it.
+
+On release 2.1's slave the test fails as the defect predicts: the first
+write completes at s + 5 with ``LATE_PAIR``'s value 0x00001008, the
+second with ``INFO``'s 0x00011810, ``GROUP_EN`` then reads 0xF, and the
+idle case raises ``apb_pready`` with ``apb_psel`` low. CI builds that
+bench on release 2.1's RTL and requires the failure
+(``apb_drop_unmended``). On the mended slave the bench's 11 runs other
+than the model replay passed at 833 and 889 ps with two seeds each, built
+with Verilator outside sign-off, and the ECO levels' benches run the test
+in every sign-off run.
+
+The case that section 13.1 of the block specification leaves open, a
+master that drops an access at the edge at which its ``apb_pready`` is
+sampled, is not driven: the monitor would fail it, since ``apb_pready``
+is high in the cycle after the drop, although nothing completes on it.

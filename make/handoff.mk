@@ -7,8 +7,9 @@
 # ============================================================================
 
 # The default views are release 1.1's (the ECO top with release 1.0's tile).
-# handoff writes release 2.1's and handoff-2.0 release 2.0's, with the same
-# rules and the grade's tile, constraints and tile views.
+# handoff writes release 2.2's, handoff-2.1 release 2.1's and handoff-2.0
+# release 2.0's, with the same rules and the grade's tile, constraints and
+# tile views.
 HANDOFF_DIR ?= $(CURDIR)/build/handoff_1.1
 HANDOFF_TILE = $(HANDOFF_DIR)/vre_tile
 HANDOFF_TOP  = $(HANDOFF_DIR)/vre_top
@@ -178,7 +179,7 @@ HANDOFF_DEV = HANDOFF_DIR=$(HANDOFF_DEV_DIR) HANDOFF_TOP_ODB=$(HANDOFF_DEV_ODB) 
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: handoff handoff-2.0 handoff-1.1 handoff-1.0 handoff-files handoff-views handoff-dev handoff-dev-views
+.PHONY: handoff handoff-2.1 handoff-2.0 handoff-1.1 handoff-1.0 handoff-files handoff-views handoff-dev handoff-dev-views
 
 handoff-files: $(HANDOFF_MANIFEST)
 
@@ -188,12 +189,20 @@ HANDOFF_GRADE = HANDOFF_TILE_ODB=$(G_TILE_RESULTS)/6_final.odb HANDOFF_TILE_GDS=
                 HANDOFF_TILE_SDC_STEM=constraints/vre_tile_g1200 \
                 HANDOFF_TOP_VIEW_SDC=$(CURDIR)/flow/vre_top_g1200/top_views.sdc
 
-# Release 2.1: release 2.0's tile and release 2.1's top. The mode
+# Release 2.2: release 2.0's tile and release 2.2's top. The mode
 # constraints handed over are those of the 1.2 GHz part; the 1.125 GHz part
 # runs the same layouts with release 1.x's top constraints and
 # constraints/vre_tile_g1125_func.sdc (integration notes, section 10).
 handoff:
 	$(MAKE) --no-print-directory $(G_TOP_ARGS) handoff-files HANDOFF_DIR=$(CURDIR)/build/handoff \
+	    $(HANDOFF_GRADE) \
+	    HANDOFF_TOP_ODB=$(APB_RESULTS)/6_final.odb HANDOFF_TOP_GDS=$(APB_RESULTS)/6_final.gds \
+	    HANDOFF_TOP_NETLIST=$(APB_RESULTS)/6_final.v HANDOFF_TOP_SPEF=$(APB_RESULTS)/6_final.spef
+
+# Release 2.1: release 2.0's tile and release 2.1's top, with the same
+# constraints
+handoff-2.1:
+	$(MAKE) --no-print-directory $(G_TOP_ARGS) handoff-files HANDOFF_DIR=$(CURDIR)/build/handoff_2.1 \
 	    $(HANDOFF_GRADE) \
 	    HANDOFF_TOP_ODB=$(PG_TOP_RESULTS)/6_final.odb HANDOFF_TOP_GDS=$(PG_TOP_RESULTS)/6_final.gds \
 	    HANDOFF_TOP_NETLIST=$(PG_TOP_RESULTS)/6_final.v HANDOFF_TOP_SPEF=$(PG_TOP_RESULTS)/6_final.spef
@@ -226,11 +235,12 @@ handoff-dev-views: $(HANDOFF_DEV_SPEF)
 
 # make signoff builds every release from its checkout to GDS: release 1.0's
 # tile and top, the ECO of release 1.1 on that top, release 2.0's tile and
-# top, and release 2.1's metal on release 2.0's top. It judges release 2.1,
-# the current release: its four levels whole, each tile before the top
-# that reads it as the macro's report, and its own checks. The judging of
-# the earlier releases has targets of its own (signoff-1.x, signoff-2.0),
-# which read the same builds.
+# top, release 2.1's metal on release 2.0's top and the ECO of release 2.2
+# on release 2.1's top. It judges release 2.2, the latest: its tile and
+# top whole at both clocks, each tile before the top that reads it as the
+# macro's report, and its own checks. The judging of the earlier releases
+# has targets of its own (signoff-1.x, signoff-2.0, signoff-2.1), which
+# read the same builds.
 TOP_SIGNOFF_OUT ?= build/signoff/vre_top
 ECO_SIGNOFF_OUT ?= build/signoff/vre_top_eco
 SIGNOFF_RESULTS  = build/signoff/results.txt
@@ -241,9 +251,12 @@ SIGNOFF_JUDGED_1 = tile-signoff top-signoff eco-signoff flat-timing clock-insert
 SIGNOFF_JUDGED_2 = g1200-tile-signoff g1200-top-signoff g1200-flat-timing g1200-clock-insertion \
                    g1200-tile-checks g1200-top-checks g1200-four-state \
                    g1200-tile-check g1200-tile-start-area g1200-top-start-area
-SIGNOFF_JUDGED_21 = pg-tile-signoff-g1200 pg-tile-signoff-g1125 pg-top-signoff-g1200 pg-top-signoff-g1125 \
+SIGNOFF_JUDGED_21 = pg-top-signoff-g1200 pg-top-signoff-g1125 \
                     pg-flat-timing-g1200 pg-flat-timing-g1125 pg-clock-insertion-g1200 pg-clock-insertion-g1125 \
-                    pg-tile-vias pg-rerouted pg-top-checks g1200-tile-checks pg-four-state pg-stream-window
+                    pg-tile-vias pg-rerouted pg-top-checks pg-four-state
+SIGNOFF_JUDGED_22 = pg-tile-signoff-g1200 pg-tile-signoff-g1125 apb-top-signoff-g1200 apb-top-signoff-g1125 \
+                    apb-flat-timing-g1200 apb-flat-timing-g1125 apb-clock-insertion-g1200 apb-clock-insertion-g1125 \
+                    apb-tile-vias apb-top-checks g1200-tile-checks apb-four-state pg-stream-window
 
 # The builds of each lane take eight threads, the count at which the runs
 # were made, since a run repeats exactly only at the same count. Most stages
@@ -254,6 +267,7 @@ SIGNOFF_JUDGED_21 = pg-tile-signoff-g1200 pg-tile-signoff-g1125 pg-top-signoff-g
 SIGNOFF_JOBS_1  ?= 3
 SIGNOFF_JOBS_2  ?= 2
 SIGNOFF_JOBS_21 ?= 3
+SIGNOFF_JOBS_22 ?= 3
 SIGNOFF_THREADS ?= 4
 
 .PHONY: top-signoff eco-signoff eco-checks eco-flat-timing eco-clock-insertion eco-four-state signoff
@@ -305,12 +319,15 @@ judge-clock-insertion: | judge-flat-timing
 judge-eco-flat-timing: | judge-flat-timing
 judge-eco-clock-insertion: | judge-eco-flat-timing
 judge-g1200-clock-insertion: | judge-g1200-flat-timing
-judge-pg-top-signoff-g1200: | judge-pg-tile-signoff-g1200
-judge-pg-top-signoff-g1125: | judge-pg-tile-signoff-g1125
+judge-pg-top-signoff-g1200 judge-apb-top-signoff-g1200: | $(filter judge-pg-tile-signoff-g1200,$(MAKECMDGOALS))
+judge-pg-top-signoff-g1125 judge-apb-top-signoff-g1125: | $(filter judge-pg-tile-signoff-g1125,$(MAKECMDGOALS))
 judge-pg-clock-insertion-g1200: | judge-pg-flat-timing-g1200
 judge-pg-clock-insertion-g1125: | judge-pg-flat-timing-g1125
 judge-pg-flat-timing-g1125: | judge-pg-flat-timing-g1200
 judge-pg-stream-window: | judge-pg-tile-signoff-g1200 judge-pg-tile-signoff-g1125
+judge-apb-clock-insertion-g1200: | judge-apb-flat-timing-g1200
+judge-apb-clock-insertion-g1125: | judge-apb-flat-timing-g1125
+judge-apb-flat-timing-g1125: | judge-apb-flat-timing-g1200
 
 # $(call signoff_results,STEPS) lists each step's verdict, a missing one as
 # FAIL, and fails if any failed.
@@ -324,8 +341,8 @@ endef
 
 # A build step that fails stops the run, since nothing after it can be
 # judged. The judging steps all run, and the run fails after them if any
-# failed. Release 2.1's hand-off views are written only when all passed.
-.PHONY: signoff-build-1.x signoff-lane-2.x signoff-1.x signoff-2.0
+# failed. Release 2.2's hand-off views are written only when all passed.
+.PHONY: signoff-build-1.x signoff-lane-2.x signoff-1.x signoff-2.0 signoff-2.1
 
 signoff-build-1.x:
 	$(MAKE) -j 1 tile-final || { echo "make signoff: tile build failed"; exit 1; }
@@ -338,19 +355,21 @@ signoff-lane-2.x:
 	$(MAKE) -j 1 g1200-top-views || { echo "make signoff: grade tile views failed"; exit 1; }
 	$(MAKE) -j 1 g1200-top-gds || { echo "make signoff: grade top build failed"; exit 1; }
 	$(MAKE) -j 1 pg-top-gds || { echo "make signoff: release 2.1 top build failed"; exit 1; }
-	$(MAKE) -j $(SIGNOFF_JOBS_21) $(addprefix judge-,$(SIGNOFF_JUDGED_21))
+	$(MAKE) -j 1 apb-gds apb-synth || { echo "make signoff: release 2.2 ECO build failed"; exit 1; }
+	$(MAKE) -j $(SIGNOFF_JOBS_22) $(addprefix judge-,$(SIGNOFF_JUDGED_22))
 
 # Every patched copy is made first, so that no two lanes write one at once.
 signoff:
-	$(MAKE) -j 1 eco-source g1200-source stream-source || { echo "make signoff: patched sources failed"; exit 1; }
+	$(MAKE) -j 1 eco-source g1200-source stream-source apb-source || { echo "make signoff: patched sources failed"; exit 1; }
 	rm -rf $(SIGNOFF_VERDICTS)
 	$(MAKE) -j 2 signoff-build-1.x signoff-lane-2.x || { echo "make signoff: a build failed"; exit 1; }
-	$(call signoff_results,$(SIGNOFF_JUDGED_21))
+	$(call signoff_results,$(SIGNOFF_JUDGED_22))
 	$(MAKE) handoff || { echo "make signoff: hand-off views failed"; exit 1; }
 	@echo "make signoff: every step passed"
 
-# Release 1.x and release 2.0 judged on the builds that make signoff left,
-# with their hand-off views.
+# Releases 1.x, 2.0 and 2.1 judged on the builds that make signoff left,
+# with their hand-off views. Release 2.1's tops read the tile runs that
+# make signoff made.
 signoff-1.x:
 	rm -rf $(SIGNOFF_VERDICTS)
 	$(MAKE) -j $(SIGNOFF_JOBS_1) $(addprefix judge-,$(SIGNOFF_JUDGED_1))
@@ -364,6 +383,13 @@ signoff-2.0:
 	$(call signoff_results,$(SIGNOFF_JUDGED_2))
 	$(MAKE) handoff-2.0 || { echo "make signoff-2.0: hand-off views failed"; exit 1; }
 	@echo "make signoff-2.0: every step passed"
+
+signoff-2.1:
+	rm -rf $(SIGNOFF_VERDICTS)
+	$(MAKE) -j $(SIGNOFF_JOBS_21) $(addprefix judge-,$(SIGNOFF_JUDGED_21))
+	$(call signoff_results,$(SIGNOFF_JUDGED_21))
+	$(MAKE) handoff-2.1 || { echo "make signoff-2.1: hand-off views failed"; exit 1; }
+	@echo "make signoff-2.1: every step passed"
 
 # The three worst setup paths at SS and hold paths at FF in functional mode,
 # from each level's whole run, for the run records.

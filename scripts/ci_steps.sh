@@ -12,6 +12,7 @@ TOP_BASE=build/vre_top/results/asap7/vre_top/base
 ECO_BASE=build/vre_top/results/asap7/vre_top/eco
 G_TILE_BASE=build/vre_tile_g1200/results/asap7/vre_tile/base
 G_TOP_BASE=build/vre_top_g1200/results/asap7/vre_top/base
+APB_BASE=build/vre_top_g1200/results/asap7/vre_top/apb
 
 # signoff takes every core of the machine unless given -j. The layout lane's
 # flow holds 8 threads (NUM_CORES), so the two function lanes get 6 between
@@ -86,6 +87,22 @@ worst_paths_order() {
     python3 scripts/worst_paths.py tests/cases/worst_paths_three.rpt --count 3 | sed -n 4p | grep -q '^+234.0 *reg_c *reg_d'
 }
 
+# The bench with release 2.2's test on release 2.1's slave, which the test
+# must fail: the dropped read's acknowledge completes the next write.
+apb_drop_unmended() {
+    local work=build/ci/apb_drop_unmended
+    local rtl
+    rtl=$(python3 -c 'import json; print(" ".join(json.load(open("pg/design_g1200.json"))["files"]))')
+    mkdir -p $work
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+        --top-module vre_tb -Mdir $work/obj -o vre_tb tb/four_state/icg_cell.v $rtl \
+        build/apb/source/tb/vre_tb_pkg.sv build/apb/source/tb/vre_tb.sv > $work/build.log 2>&1 \
+        || { tail -20 $work/build.log; return 2; }
+    $work/obj/vre_tb +test=apb_reset +period_ns=0.833 +seed=1 > $work/run.log 2>&1
+    grep "BENCH" $work/run.log | head -20
+    grep -q "^BENCH PASS$" $work/run.log
+}
+
 # ----------------------------------------------------------------------------
 # Start: limits, model and patched copies
 # ----------------------------------------------------------------------------
@@ -98,6 +115,7 @@ start() {
     step eco_source       make eco-source
     step g1200_source     make g1200-source
     step stream_source    make stream-source
+    step apb_source       make apb-source
 }
 
 # ----------------------------------------------------------------------------
@@ -136,6 +154,10 @@ layout() {
     step g1200_top_synth      make g1200-top-synth
     step g1200_top_start      make g1200-top-start-area
     step g1200_top_early      signoff run signoff/vre_top_g1200.toml --early $G_TOP_BASE/1_2_yosys.v
+
+    # Release 2.2's synthesis of the mended slave
+    step apb_synth            make apb-synth
+    step apb_early            signoff run signoff/vre_top_g1200_apb.toml --early $APB_BASE/1_2_yosys.v
 }
 
 # ----------------------------------------------------------------------------
@@ -153,6 +175,10 @@ mutants() {
                                   -j $MUTANT_CORES --out build/signoff/ci_pg1125_top_function
     step pg1125_window        python3 scripts/stream_window.py \
                                   build/signoff/ci_pg1125_top_function/bench/run.test=workload.log --period-ns 0.889
+
+    # Release 2.2 at 889 ps
+    step apb1125_top_function signoff run signoff/vre_top_g1125_apb.toml --only lock,design,bench \
+                                  -j $MUTANT_CORES --out build/signoff/ci_apb1125_top_function
 }
 
 # ----------------------------------------------------------------------------
@@ -206,6 +232,11 @@ benches() {
     step tile_vias_bad        must_fail_with "has no M5 to M6 via" tile_vias_case missing
     step rerouted_clock_bad   must_fail_with "clock nets have new routes" python3 scripts/check_rerouted.py \
                                   tests/cases/rerouted_start.def tests/cases/rerouted_clock.def
+
+    # Release 2.2 at 833 ps, and its test on release 2.1's slave
+    step apb1200_top_function signoff run signoff/vre_top_g1200_apb.toml --only lock,design,bench \
+                                  -j $BENCH_CORES --out build/signoff/ci_apb1200_top_function
+    step apb_drop_unmended    must_fail_with "completed before the reset ended" apb_drop_unmended
 }
 
 # ----------------------------------------------------------------------------
