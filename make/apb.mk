@@ -65,16 +65,18 @@ apb-synth: $(APB_RESULTS)/1_2_yosys.v
 # The ECO starts from release 2.1's routed top as make rebuilds it. The
 # edit adds the acknowledge owner and its gates, stitches the new flop into
 # a chain and routes the touched nets globally (eco_apb_drop.tcl). The
-# late-pair ECO's routing stage routes them in detail, and the flow's own
-# final stages write the netlist, parasitics, reports and GDS.
+# routing stage frees the wires of the nets around the new cells and
+# routes them in detail with the touched nets (eco_apb_route.tcl), and the
+# flow's own final stages write the netlist, parasitics, reports and GDS.
 APB_ROUTE_ITERATIONS = 20
-APB_MARKER_ROUNDS    = 2
+APB_MARKER_ROUNDS    = 3
+APB_FREE_UM          = 2.0
 
 $(PG_TOP_STAMPS)/apb_edit.sha256: flow/vre_top/eco_apb_drop.tcl flow/vre_top/legalize.tcl FORCE
 	$(call tile_stamp)
 
-$(PG_TOP_STAMPS)/apb_route.sha256: flow/vre_top/eco_late_pair_route.tcl flow/vre_top/eco_route.tcl FORCE
-	$(call tile_stamp,APB_ROUTE_ITERATIONS=$(APB_ROUTE_ITERATIONS) APB_MARKER_ROUNDS=$(APB_MARKER_ROUNDS) TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS))
+$(PG_TOP_STAMPS)/apb_route.sha256: flow/vre_top/eco_apb_route.tcl flow/vre_top/eco_route.tcl FORCE
+	$(call tile_stamp,APB_ROUTE_ITERATIONS=$(APB_ROUTE_ITERATIONS) APB_MARKER_ROUNDS=$(APB_MARKER_ROUNDS) APB_FREE_UM=$(APB_FREE_UM) TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS))
 
 $(APB_RESULTS)/5_6_eco_start.odb: $(PG_TOP_RESULTS)/6_final.odb
 	mkdir -p $(@D) $(APB_REPORTS)
@@ -88,9 +90,9 @@ $(APB_RESULTS)/5_7_eco_edit.odb: $(APB_RESULTS)/5_6_eco_start.odb $(G_TOP_WORK)/
 	    ECO_CHAINS_IN=$(G_TOP_WORK)/reports/asap7/vre_top/base/scan_chains.rpt ECO_CHAINS_OUT=$(APB_CHAINS)
 
 $(APB_RESULTS)/5_route.odb: $(APB_RESULTS)/5_7_eco_edit.odb $(PG_TOP_STAMPS)/apb_route.sha256
-	$(APB_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/eco_late_pair_route.tcl RUN_LOG_NAME_STEM=5_8_eco_route \
+	$(APB_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/eco_apb_route.tcl RUN_LOG_NAME_STEM=5_8_eco_route \
 	    ECO_INPUT=5_7_eco_edit ECO_OUTPUT=5_8_eco_route TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS) \
-	    ECO_ROUTE_ITERATIONS=$(APB_ROUTE_ITERATIONS) ECO_MARKER_ROUNDS=$(APB_MARKER_ROUNDS)
+	    ECO_ROUTE_ITERATIONS=$(APB_ROUTE_ITERATIONS) ECO_MARKER_ROUNDS=$(APB_MARKER_ROUNDS) ECO_FREE_UM=$(APB_FREE_UM)
 	cp $(APB_RESULTS)/5_8_eco_route.odb $@
 	cp $(APB_RESULTS)/5_6_eco_start.sdc $(APB_RESULTS)/5_route.sdc
 

@@ -143,7 +143,6 @@ proc gate {master name x y inputs} {
 
 set pready_flop [find_inst {u_apb_slave.apb_pready$_SDFF_PN0_}]
 set pready_inverse [pin_net $pready_flop QN]
-lassign [$pready_flop getLocation] centre_x centre_y
 
 # The response NAND2: not (live and acknowledge event)
 set response_gate [logic_driver [pin_net $pready_flop D]]
@@ -163,7 +162,7 @@ foreach pin {A B} {
 if {$live eq "" || $event eq ""} {
   error "eco_apb_drop: [$response_gate getName] does not take the acknowledge event and the live reset"
 }
-foreach flop {u_apb_slave.apb_pslverr$_SDFF_PN0_ {u_apb_slave.apb_prdata[0]$_SDFF_PN0_}} {
+foreach flop {u_apb_slave.apb_pslverr$_SDFF_PN0_ {u_apb_slave.apb_prdata\[0\]$_SDFF_PN0_}} {
   set found 0
   foreach pin {A B} {
     set inst [[net_driver [pin_net [find_inst $flop] D]] getInst]
@@ -199,6 +198,50 @@ if {$waiting_gate eq ""} {
 set access_ready [pin_net $waiting_gate Y]
 set start [pin_net [find_inst u_apb_slave.u_hold_gate.icg] ENA]
 puts "eco_apb_drop: access gate [$waiting_gate getName], apb_psel [$select_net getName], apb_penable [$enable_net getName], start [$start getName]"
+
+# ----------------------------------------------------------------------------
+# Place of the owner logic
+# ----------------------------------------------------------------------------
+
+# apb_pready's flop sits in the west pin field, where a first trial left
+# the owner flop at the die's edge and 15 router markers stayed around it
+# on M2 through two rounds of rerouting. The owner logic goes instead to
+# the centre of the least filled 5 um by 2 um bin of the spine within
+# 15 um east of that flop.
+set dbu [$block getDbUnitsPerMicron]
+lassign [$pready_flop getLocation] pready_x pready_y
+lassign [lmap value $::env(TOP_SPINE) {expr {round($value * $dbu)}}] spine_x0 spine_y0 spine_x1 spine_y1
+set bin_w [expr {5 * $dbu}]
+set bin_h [expr {2 * $dbu}]
+set filled [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set key [list [expr {($x - $spine_x0) / $bin_w}] [expr {($y - $spine_y0) / $bin_h}]]
+  dict incr filled $key [expr {[$master getWidth] * [$master getHeight] / $dbu}]
+}
+set best ""
+for {set column [expr {($pready_x - $spine_x0) / $bin_w}]} \
+    {$column <= ($pready_x + 15 * $dbu - $spine_x0) / $bin_w} {incr column} {
+  for {set row 1} {$spine_y0 + ($row + 2) * $bin_h <= $spine_y1} {incr row} {
+    set area 0
+    if {[dict exists $filled [list $column $row]]} {
+      set area [dict get $filled [list $column $row]]
+    }
+    if {$best eq "" || $area < [lindex $best 0]} {
+      set best [list $area $column $row]
+    }
+  }
+}
+lassign $best - column row
+set centre_x [expr {$spine_x0 + $column * $bin_w + $bin_w / 2}]
+set centre_y [expr {$spine_y0 + $row * $bin_h + $bin_h / 2}]
+puts [format "eco_apb_drop: owner logic at (%.2f, %.2f) um, bin filled to %.0f%%" \
+        [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] \
+        [expr {100.0 * [lindex $best 0] * $dbu / ($bin_w * $bin_h)}]]
 
 # ----------------------------------------------------------------------------
 # Owner flop
@@ -389,7 +432,6 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental
-global_connect
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -397,6 +439,12 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+global_connect
+
+# Hold and setup of every path through the new cells, for the record
+report_checks -path_delay min -through [get_pins eco_apb_*/*] -format end -group_path_count 10
+report_checks -path_delay max -through [get_pins eco_apb_*/*] -format end -group_path_count 10
+report_checks -path_delay min -to [get_pins {u_apb_slave.owner$_SDFF_PN0_/*}] -digits 1
 
 # Every net at a new cell needs guides, or the router leaves it open.
 set unguided {}
