@@ -754,5 +754,7 @@ low. From release 2.2 an acknowledge completes only the access that
 sent its request, as the interface specification, section 4.3, gives.
 
 ``make handoff`` writes release 2.2's views into ``build/handoff``, with
-the same file names and constraints as release 2.1's (section 10.4).
-``make handoff-2.1`` writes release 2.1's.
+the same file names and constraints as release 2.1's (section 10.4), once
+the ECO's layout is built; its detailed routing has not closed yet
+(run record ``runs/vre_top_apb.rst``), so until then the views to
+integrate are release 2.1's, which ``make handoff-2.1`` writes.

@@ -1040,15 +1040,16 @@ layout with the change as written.
 
 In the released netlist the three response flops of the slave take the
 acknowledge through one NAND2 of the slave's live reset and the
-acknowledge event. The ECO gives that gate a new output net and drives the
-released net from an OR3 of it, the owner flop's inverse and the inverse
-of the access phase, so every response flop sees the new term without a
-change of its own. The owner flop is a scan flop on the response flops'
+acknowledge event. The ECO feeds that gate, in place of the event, an
+AND3 of the event, the owner and the access phase, so every response flop
+sees the new term through the released gate and its long output net
+keeps its wires. The owner flop is a scan flop on the response flops'
 clock net and scan enable, stitched into their chain after
 ``apb_pready``'s flop, and its next state is formed by three gates from
 the released start and access nets. Every start cell is locked, the new
-cells are legalized into the spine, the touched nets are routed again,
-and hold is repaired on the new nets alone.
+cells are legalized into the least filled stretch of the spine near the
+slave, the touched nets are routed again, and hold is repaired on the new
+nets alone.
 
 The ECO has its own sign-off configurations at both clocks,
 ``vre_top_g1200_apb`` (833 ps) and ``vre_top_g1125_apb`` (889 ps), with

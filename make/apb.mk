@@ -65,12 +65,11 @@ apb-synth: $(APB_RESULTS)/1_2_yosys.v
 # The ECO starts from release 2.1's routed top as make rebuilds it. The
 # edit adds the acknowledge owner and its gates, stitches the new flop into
 # a chain and routes the touched nets globally (eco_apb_drop.tcl). The
-# routing stage frees the wires of the nets around the new cells and
-# routes them in detail with the touched nets (eco_apb_route.tcl), and the
+# routing stage routes the touched nets in detail (eco_apb_route.tcl), and the
 # flow's own final stages write the netlist, parasitics, reports and GDS.
 APB_ROUTE_ITERATIONS = 20
 APB_MARKER_ROUNDS    = 3
-APB_FREE_UM          = 2.0
+APB_FREE_UM          = 0
 
 $(PG_TOP_STAMPS)/apb_edit.sha256: flow/vre_top/eco_apb_drop.tcl flow/vre_top/legalize.tcl FORCE
 	$(call tile_stamp)

@@ -45,6 +45,10 @@ vre_tile_g1200 2       GDS, release    +10.0     0         +3.4       0         
 vre_top_g1200 3        GDS, release    +21.2     0         +12.5      0         0              3,260.3
 vre_top_pg 1, 833 ps   GDS, sign-off   +21.1     0         +13.2      not run   0              3,260.3
 vre_top_pg 1, 889 ps   GDS, sign-off   +59.6     0         +13.2      not run   0              3,260.3
+vre_top_apb 1          detailed route  not run   not run   not run    not run   15 (router)    not read
+vre_top_apb 2          detailed route  not run   not run   not run    not run   24 (router)    not read
+vre_top_apb 3          detailed route  not run   not run   not run    not run   100 (router)   not read
+vre_top_apb 4          detailed route  not run   not run   not run    not run   18 (router)    not read
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -104,3 +108,8 @@ has no routing of its own (overflow not run), and its cell area is
 release 2.0's. Its figures are those of the whole runs of
 ``vre_top_g1200_pg`` and ``vre_top_g1125_pg`` on the second development
 build, both SIGNOFF PASS.
+
+The rows of ``vre_top_apb`` are the routing trials of release 2.2's ECO on
+release 2.1's top (``vre_top_apb.rst``, section 3). Each added the same
+six cells and stopped in detailed routing with the router's markers left
+after 20 iterations; none reached a routed database, so none was timed.

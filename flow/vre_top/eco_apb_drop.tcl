@@ -205,9 +205,11 @@ puts "eco_apb_drop: access gate [$waiting_gate getName], apb_psel [$select_net g
 
 # apb_pready's flop sits in the west pin field, where a first trial left
 # the owner flop at the die's edge and 15 router markers stayed around it
-# on M2 through two rounds of rerouting. The owner logic goes instead to
-# the centre of the least filled 5 um by 2 um bin of the spine within
-# 15 um east of that flop.
+# on M2 through two rounds of rerouting, and a second, 3 um east, left 24.
+# The owner logic goes instead to the least filled stretch of the spine
+# within 60 um east of that flop: the 5 um by 2 um bin whose fill, with
+# its two neighbours in the row, is least. The spine's top row, along the
+# tiles of row 3, is about a quarter filled.
 set dbu [$block getDbUnitsPerMicron]
 lassign [$pready_flop getLocation] pready_x pready_y
 lassign [lmap value $::env(TOP_SPINE) {expr {round($value * $dbu)}}] spine_x0 spine_y0 spine_x1 spine_y1
@@ -225,11 +227,13 @@ foreach inst [$block getInsts] {
 }
 set best ""
 for {set column [expr {($pready_x - $spine_x0) / $bin_w}]} \
-    {$column <= ($pready_x + 15 * $dbu - $spine_x0) / $bin_w} {incr column} {
-  for {set row 1} {$spine_y0 + ($row + 2) * $bin_h <= $spine_y1} {incr row} {
+    {$column <= ($pready_x + 60 * $dbu - $spine_x0) / $bin_w} {incr column} {
+  for {set row 1} {$spine_y0 + ($row + 1) * $bin_h <= $spine_y1} {incr row} {
     set area 0
-    if {[dict exists $filled [list $column $row]]} {
-      set area [dict get $filled [list $column $row]]
+    foreach neighbour [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+      if {[dict exists $filled [list $neighbour $row]]} {
+        incr area [dict get $filled [list $neighbour $row]]
+      }
     }
     if {$best eq "" || $area < [lindex $best 0]} {
       set best [list $area $column $row]
@@ -239,9 +243,9 @@ for {set column [expr {($pready_x - $spine_x0) / $bin_w}]} \
 lassign $best - column row
 set centre_x [expr {$spine_x0 + $column * $bin_w + $bin_w / 2}]
 set centre_y [expr {$spine_y0 + $row * $bin_h + $bin_h / 2}]
-puts [format "eco_apb_drop: owner logic at (%.2f, %.2f) um, bin filled to %.0f%%" \
+puts [format "eco_apb_drop: owner logic at (%.2f, %.2f) um, bins filled to %.0f%%" \
         [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] \
-        [expr {100.0 * [lindex $best 0] * $dbu / ($bin_w * $bin_h)}]]
+        [expr {100.0 * [lindex $best 0] * $dbu / (3 * $bin_w * $bin_h)}]]
 
 # ----------------------------------------------------------------------------
 # Owner flop
@@ -261,18 +265,28 @@ set owner_flop [add_cell SDFHx1_ASAP7_75t_L {u_apb_slave.owner$_SDFF_PN0_} $cent
 # Response term
 # ----------------------------------------------------------------------------
 
-# The response NAND2 now drives a new net, and an OR3 drives the released
-# net: not (live and event and owner and presented).
-set response_net [pin_net $response_gate Y]
-touch $response_net
-[$response_gate findITerm Y] disconnect
-set response_old [new_net eco_apb_response_event]
-[$response_gate findITerm Y] connect $response_old
+# The acknowledge event reaches the response NAND2 through an AND3 with
+# the owner and the access phase, so the NAND2's long output net to the
+# 34 response flops keeps its wires. Trials 1 to 4 drove that net from a
+# new OR3, and its reroute left an M4 short with total_data[43] that no
+# marker round cleared.
+if {[llength [$event getITerms]] != 2} {
+  error "eco_apb_drop: the acknowledge event [$event getName] has loads besides [$response_gate getName]"
+}
+set event_pin ""
+foreach pin {A B} {
+  if {[pin_net $response_gate $pin] eq $event} {
+    set event_pin $pin
+  }
+}
+touch $event
+[$response_gate findITerm $event_pin] disconnect
 lassign [$response_gate getLocation] gate_x gate_y
-set presented_inverse [gate NAND2x1_ASAP7_75t_L eco_apb_presented $gate_x $gate_y \
-                         [list A $select_net B $enable_net]]
-add_cell OR3x1_ASAP7_75t_L eco_apb_response $gate_x $gate_y \
-  [list A $response_old B $owner_inverse C $presented_inverse Y $response_net]
+set presented [gate AND2x2_ASAP7_75t_L eco_apb_presented $gate_x $gate_y \
+                 [list A $select_net B $enable_net]]
+set answer    [gate AND3x1_ASAP7_75t_L eco_apb_response $gate_x $gate_y \
+                 [list A $event B $owner C $presented]]
+[$response_gate findITerm $event_pin] connect $answer
 
 # ----------------------------------------------------------------------------
 # Scan

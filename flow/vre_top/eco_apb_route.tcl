@@ -2,14 +2,14 @@
 # eco_apb_route.tcl  Detailed routing of the acknowledge ECO
 # ============================================================================
 
-# The owner logic lands between released cells whose M2 wires cover the
-# new pins. Routing only the touched nets left 15 and then 24 markers,
-# most of them shorts between the new cells' pins and released wires,
-# which two rounds of rerouting the named nets did not clear. So every
-# signal net with a pin within ECO_FREE_UM of a new cell loses its wires
-# first, and after each round every signal net with a pin within that
-# distance of a marker does too, besides the nets that the marker names.
-# Clock nets keep their wires unless they are touched or named. An open
+# The router routes the touched nets, and after each round the nets that
+# the markers name lose their wires again. With ECO_FREE_UM above zero,
+# every signal net with a pin within that distance of a new cell loses
+# its wires first, and so does every one near a marker after each round;
+# clock nets keep theirs unless touched or named. In the west spine that
+# made things worse (2 um: 336 nets freed, 100 markers after 20
+# iterations, against 24 with the touched nets alone), so the stage runs
+# with it at zero. An open
 # net or a marker left after the last round stops the stage, with the
 # database written beside it for a look.
 
@@ -72,7 +72,9 @@ set new_cells 0
 foreach inst [$block getInsts] {
   if {[regexp {^(eco_apb_|u_apb_slave\.owner)} [$inst getName]]} {
     set box [$inst getBBox]
-    lappend nets {*}[nets_near [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$reach > 0} {
+      lappend nets {*}[nets_near [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     incr new_cells
   }
 }
@@ -121,7 +123,10 @@ for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS)} {incr round} {
   set nets {}
   foreach marker $found {
     lassign $marker named box
-    lappend nets {*}$named {*}[nets_near {*}$box]
+    lappend nets {*}$named
+    if {$reach > 0} {
+      lappend nets {*}[nets_near {*}$box]
+    }
   }
   puts "eco_apb_route: marker round $round, [llength $found] markers, wires of [free_wires $nets] nets destroyed"
   eco_detailed_route -output_drc $markers -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1

@@ -1,0 +1,147 @@
+.. ============================================================================
+.. vre_top_apb.rst  Control-port acknowledge ECO on release 2.1's top
+.. ============================================================================
+
+======================================
+Release 2.2 ECO on release 2.1's top
+======================================
+
+1. Defect and mend
+==================
+
+The slave's three response flops (``apb_pready``, ``apb_prdata``,
+``apb_pslverr``) were loaded from the acknowledge event on every edge,
+whatever access the master presented. A read that the master dropped at
+an APB reset kept its request outstanding, so the master's next access
+sent no request and took the read's acknowledge as its own. The mend
+(``eco/apb_drop_rtl.patch``) adds an owner flop, set by the cycle that
+sends a request and kept while the same access is presented, and loads
+the response flops only from an acknowledge that finds its owner set and
+the access presented.
+
+The test (``eco/apb_drop_tb.patch``) drives the issue's sequence in the
+``apb_reset`` run: three reads dropped when ``rst_apb_n`` falls after
+their second access-phase edge, two followed by a write held over the
+reset and one by no access. On release 2.1's RTL, built with Verilator
+outside sign-off at 833 ps, seed 1, the bench stops at its error limit::
+
+    BENCH FAIL 4541.300 ns edge 5452: apb_prdata 00001008 not zero for a write
+    BENCH FAIL 4541.300 ns edge 5452: a write presented during an APB reset completed before the reset ended
+    BENCH FAIL 4676.300 ns edge 5614: read of 000: expected 0000000a, seen 0000000f
+    BENCH FAIL 4811.300 ns edge 5776: apb_prdata 00011810 not zero for a write
+    BENCH FAIL 4946.300 ns edge 5938: read of 000: expected 00000005, seen 0000000f
+    BENCH FAIL 5081.300 ns edge 6100: apb_pready high outside an access phase
+
+It fails the same way at 889 ps and with seeds 2 and 3. On the mended RTL
+the bench's 11 runs other than the model replay pass at 833 and 889 ps
+with seeds 1 and 7, and ``signoff run signoff/vre_top_g1200_apb.toml
+--only lock,design,bench`` passed (bench 16 of 16). CI repeats both: the
+failure on release 2.1's RTL (``apb_drop_unmended``) and the benches at
+both clocks.
+
+2. Netlist edit
+===============
+
+The synthesis of the patched RTL (``make apb-synth``) has 3,241 registers
+against release 2.0's 3,240; the new one is ``u_apb_slave.owner$_SDFF_PN0_``.
+In release 2.1's routed top the three response flops take the
+acknowledge through one NAND2 (``_25440_``) of the slave's live reset and
+the acknowledge event (the XOR2 of the synchronized acknowledge and
+``acknowledge_seen``). ``flow/vre_top/eco_apb_drop.tcl`` finds that gate
+and the AND3 of ``apb_pready``'s inverse, ``apb_psel`` and ``apb_penable``
+(``_26334_``) by structure, checks both, and adds six cells (trials 1 to
+4 of section 3 used a NAND2 of ``apb_psel`` and ``apb_penable`` and an
+OR3 that drove the NAND2's released output net instead of the first two):
+
+==========================  ==========  ============================================
+Cell                        Master      Function
+==========================  ==========  ============================================
+``eco_apb_presented``       AND2x2      ``apb_psel`` and ``apb_penable``
+``eco_apb_response``        AND3x1      event and owner and the above, into the
+                                        response NAND2 in place of the event
+``eco_apb_owner``           INVx1       owner from the flop's QN
+``eco_apb_owner_keep``      AO21x1      start or (owner and the AND3)
+``eco_apb_owner_live``      AND2x2      that and the live reset, the flop's D
+``u_apb_slave.owner...``    SDFHx1      on ``apb_pready``'s clock net and scan
+                                        enable, after it in chain 71 (76 flops)
+==========================  ==========  ============================================
+
+No start cell is moved, sized or removed, and hold repair on the global
+routes added no cell. In trial 2, on global routes at FF, the paths
+through the new cells held by +40.9 ps (owner flop's D) and +22.0 ps (its
+scan link from ``apb_pready``'s flop), and the response flops' D by
++63.5 ps or more; setup in ``clk_apb`` (10 ns) has over 5.6 ns to spare.
+
+3. Routing trials
+=================
+
+Each trial started from the same edit but for the place of the owner
+logic, and ran 20 router iterations a round. In every trial the first
+round stopped on ``DRT-1231`` at the SE pin of
+``u_adder_tree.g_level2[2].u_adder.sum_data[21]$_DFF_P_``, a cell that
+the ECO does not touch; ``eco_route.tcl`` freed that scan-enable net and
+the second round ran.
+
+======  =====================================  ===================  ==========================
+Trial   Owner logic, route                     Markers after        Outcome
+                                               20 iterations
+======  =====================================  ===================  ==========================
+1       at ``apb_pready``'s flop (4.4, 144.5   15, then 15 after    stopped in the second
+        um), touched nets only                 a marker round       marker round
+2       least filled bin within 15 um east     24                   stopped in the first
+        (7.5, 139.35 um), touched nets only                         marker round
+3       as 2, and every signal net with a      100 (336 nets        stopped in the first
+        pin within 2 um of a new cell freed    freed)               marker round (2,388 nets
+                                                                    to free)
+4       least filled three bins within 60 um   18, then 18 after    stopped in the second
+        east (27.5, 153.35 um, 5% filled),     a marker round       marker round
+        touched nets only
+======  =====================================  ===================  ==========================
+
+In trials 1 and 2 most markers were M2 shorts between the new cells' pins
+and released wires beside them, in the west spine (trial 2)::
+
+    violation type: Short
+        srcs: net:net2211 inst:u_apb_slave.owner$_SDFF_PN0_
+        bbox = (8.1310, 139.6620) - (8.3570, 139.6800) on Layer M2
+
+Two markers away from the new cells came back in all three: an M4 short
+between the response net ``_10793_`` and ``total_data[43]`` at (78.5,
+139.7) um, and an end-of-line spacing between the rerouted clock leaf
+``clknet_2_1__leaf_clk_apb_regs`` and a VDD shape on M3 at (19.7, 145.2)
+um. Trial 3 freed the nets around the new cells, in the hope that the
+router would lay them out again around the new pins, and left four times
+the markers over the west spine (x 0 to 30 um, y 139 to 147 um), so
+freeing was set to zero again.
+
+Trial 4 put the owner logic in the least filled stretch of the spine, the
+top row along the tiles of row 3, and its markers were of the same kind:
+M2 shorts between the new cells and released wires that cross them, most
+of them through-routes of the spine (``request_address[3]``,
+``tile_bcast_pos[64]``)::
+
+    violation type: Short
+        srcs: net:net5983 inst:u_apb_slave.owner$_SDFF_PN0_
+        bbox = (25.3960, 152.6940) - (26.2800, 152.7120) on Layer M2
+
+So the markers follow the new cells wherever they go, and the fill of the
+place does not decide them. The router keeps every released wire that no
+marker names, and a rerouted marker net was laid over the new pins again.
+The two markers away from the new cells came back in trial 4 too.
+
+4. Trial 5 and what is open
+===========================
+
+Trial 5, made in a scratch variant of the same start with four threads,
+keeps the long response net: the acknowledge event reaches the response
+NAND2 through a new AND3 with the owner and the access phase (an AND2 of
+``apb_psel`` and ``apb_penable``), so only the event's short net between
+the XOR2 and the NAND2 is touched, and the M4 short at (78.5, 139.7) um has
+no rerouted net left to come from. It was still routing when this record was written.
+
+The ECO is therefore not routed, and release 2.2 has no layout, no
+sign-off run and no own-check result yet. The next step is one that the
+markers point to: free, before the first round, the wires of every net
+whose shapes cross a new cell or a new cell's pin access, not of the nets
+with pins nearby (trial 3), and the leaf's neighbours at (19.6, 145.2) um
+where the clock leaf's reroute meets ``u_apb_reset.u_sync.first_stage``.

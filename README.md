@@ -29,6 +29,11 @@ holds the pair stream at both clocks, is built and signed off at all four
 of its levels on the development build, but its release run has not been
 made, so it is not yet released.
 
+Release 2.2 (section Release 2.2) is release 2.1 with the control port's
+acknowledge mended, as an ECO on release 2.1's top; it is the only
+release that carries the mend. Its mend passes at RTL, but its ECO is not routed yet, so it
+has no layout and is not signed off.
+
 ## Results
 
 Every target of the requirements is listed below against the release run,
@@ -387,6 +392,61 @@ Open at release 2.1, and stated so:
   `scan_out` is not checked in functional mode, there is no LVS device
   extraction, the IR drop is static, and no capture mode was timed.
 
+## Release 2.2
+
+Release 2.2 mends the control port: the acknowledge of an access that the
+master drops at an APB reset no longer completes the master's next access
+(interface specification, section 4.3; block specification, section 13).
+The slave gains an owner flop, set by the cycle that sends a request and
+kept while the same access is presented, and its response flops take an
+acknowledge only while the owner is set and the access presented. The
+change is an ECO on release 2.1's routed top: the RTL and test changes
+are `eco/apb_drop_rtl.patch` and `eco/apb_drop_tb.patch`, which `make
+apb-source` applies to a copy of release 2.1's sources, and
+`flow/vre_top/eco_apb_drop.tcl` adds six cells to release 2.1's database
+as `make` rebuilds it, with every start cell locked; the tile, the grid,
+the pins and the views' names are release 2.1's. Its levels are
+`vre_top_g1200_apb` (833 ps) and `vre_top_g1125_apb` (889 ps), with
+release 2.1's locked limits, a `[frozen]` table (pins, pin order, outline,
+placement of release 2.1's top) and goals of their own (at most 100 cells
+added, none removed or moved); each reads release 2.1's tile run at its
+clock.
+
+Releases 1.0, 1.1, 2.0 and 2.1 do not carry the mend; release 2.2 does.
+A host on an earlier release should start no access while `rst_apb_n` is
+low (integration notes, section 12).
+
+Release 2.2 is not built yet, and it is not signed off. The mend and its
+test are done and pass at RTL: the test fails on release 2.1's RTL with
+the defect's data (the dropped `LATE_PAIR` read's 0x00001008 completing a
+write of `GROUP_EN`, which then reads 0xF), and on the mended RTL the
+benches of both levels pass (`signoff --only lock,design,bench`, 16 of 16
+at 833 ps; CI runs both at both clocks). The synthesis of the patched RTL
+and its `--early` run pass. The ECO's edit runs on release 2.1's routed top
+as `make` rebuilds it (six cells, no start cell moved or resized, hold
++22.0 ps or more on the new paths at FF on global routes), but its
+detailed routing has not closed: four trials left 15 to 100 router
+markers, most of them M2 shorts between the new cells and released wires
+that cross them, wherever the cells were placed, and two markers away
+from them on the rerouted clock leaf and response net (run record
+`runs/vre_top_apb.rst`, section 3). A fifth trial, which keeps the response net, was still routing when this
+README was written. So release 2.2 has no
+layout, no whole sign-off run at either clock and no own-check result,
+and `make signoff`, which now builds and judges release 2.2, stops at its
+ECO build; `make signoff-2.1` judges release 2.1 on the builds before it.
+
+Open at release 2.2, and stated so:
+
+- The ECO's detailed routing (above), and with it every figure of the
+  sign-off runs `vre_top_g1200_apb` and `vre_top_g1125_apb` and of the own
+  checks on the ECO layout.
+- When a master drops an access at the very edge at which its
+  `apb_pready` is sampled, `apb_pready` is high in the cycle after the
+  drop, because the response flops were loaded while the access was still
+  presented. Nothing completes on it, but the testbench's monitor would
+  fail it, so the case is not driven (block specification, section 13.1).
+- Everything listed open for release 2.1 stays open.
+
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command;
@@ -416,10 +476,14 @@ stream window, `signoff --only lock,design,bench` on its four levels, the
 window read back from the benches at 833 and 889 ps (and its failure on a
 log without its end), the tile via count on a small top (and its failure
 with one strap's vias left out) and the rerouted-net check's failure on a
-clock net routed again. The flow steps run one after another in
+clock net routed again, and release 2.2's: its patched copy, the
+synthesis of its RTL with `signoff --early`, `signoff --only
+lock,design,bench` at 833 and 889 ps, and the bench with release 2.2's
+test built on release 2.1's RTL, which must fail with the dropped read's
+acknowledge completing the next write. The flow steps run one after another in
 one lane, beside a lane for the top's mutant run and a lane for the
 benches and the checks on bad inputs, each with a fixed `signoff -j`. It
-prints each step's time, then `N passed, N failed`, and takes about 16
+prints each step's time, then `N passed, N failed`, and takes about 22
 minutes.
 
 ## Build
@@ -439,7 +503,8 @@ minutes.
 | `make eco-signoff`, `make eco-checks`, `make eco-flat-timing`, `make eco-clock-insertion`, `make eco-four-state` | the ECO top's whole sign-off run and own checks |
 | `make eco-slack` | slack of the released paths that the ECO loads, before and after |
 | `make worst-paths` | the three worst setup paths at SS and hold paths at FF of each level's whole run, functional mode |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of release 2.1 (release 2.0's tile, release 2.1's top) in `build/handoff`, with a manifest |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and mode SDCs of release 2.2 (release 2.0's tile, release 2.2's top) in `build/handoff`, with a manifest |
+| `make handoff-2.1` | the same views of release 2.1 in `build/handoff_2.1` |
 | `make handoff-2.0`, `make handoff-1.1`, `make handoff-1.0` | the same views of release 2.0 in `build/handoff_2.0`, of release 1.1 (ECO top, tile of release 1.0) in `build/handoff_1.1`, and of release 1.0 in `build/handoff_1.0` |
 | `make g1200-measure` | release 1.1's tile and ECO top timed at 833 ps, each level and flat, with the failing endpoints by class and the tile budgets that flat timing needs |
 | `make g1200-source` | the grade's sources in `build/g1200/source`: release 1.1's patched copy with the patches in `g1200/` |
@@ -449,8 +514,8 @@ minutes.
 | `make g1200-tile-start-area`, `make g1200-top-start-area`, `make g1200-tile-budgets` | the grade's starting utilization against release 1.x's, and its tile budgets against its own flat timing |
 | `make g1200-tile-checks`, `make g1200-top-checks`, `make g1200-four-state` | SLVT share, gated flops, spine utilization and scan shift on the grade's final netlists, and the four-state check on its sources |
 | `make g1200-start` | the start files in `g1200/start` (release 1.x's die, rows, taps, tiles and pins), written again from release 1.1's final databases |
-| `make signoff` | every build of releases 1.0, 1.1, 2.0 and 2.1 from a clean checkout, the judging of release 2.1's four levels and own checks, then its hand-off views; fails unless every judging step passes |
-| `make signoff-1.x`, `make signoff-2.0` | the judging of releases 1.x and 2.0 on the builds that `make signoff` left, with their hand-off views |
+| `make signoff` | every build of releases 1.0, 1.1, 2.0, 2.1 and 2.2 from a clean checkout, the judging of release 2.2 (release 2.1's tile runs at both clocks, the ECO top's at both clocks, and its own checks), then its hand-off views; fails unless every judging step passes |
+| `make signoff-1.x`, `make signoff-2.0`, `make signoff-2.1` | the judging of releases 1.x, 2.0 and 2.1 on the builds that `make signoff` left, with their hand-off views |
 | `make stream-source` | the testbench copies with the stream window (`stream/stream_tb.patch`): release 1.0's in `build/stream/r10`, release 1.1's in `build/stream/r11`, the grade's in `build/pg/source` |
 | `make stream-measure` | power and IR over the pair stream on the released layouts of releases 1.0, 1.1 and 2.0, and the four steps of release 2.0's workload beside it |
 | `make ir-split-r20`, `make ir-split-pg`, `make ir-split-tile` | the drop over the stream solved with one layer group ideal at a time (`scripts/ir_split.py`), on release 2.0's top, release 2.1's top and the tile |
@@ -459,6 +524,10 @@ minutes.
 | `make pg-tile-signoff-g1200`, `make pg-tile-signoff-g1125`, `make pg-top-signoff-g1200`, `make pg-top-signoff-g1125` | release 2.1's four whole sign-off runs, each tile before its top |
 | `make pg-flat-timing-g1200`, `make pg-flat-timing-g1125`, `make pg-clock-insertion-g1200`, `make pg-clock-insertion-g1125` | flat timing and the clock of release 2.1 at 833 and 889 ps |
 | `make pg-tile-vias`, `make pg-rerouted`, `make pg-top-checks`, `make pg-four-state`, `make pg-stream-window` | the top's M5 to M6 vias on every tile strap, the nets of release 2.1's top routed again against release 2.0's, SLVT, spine and scan shift on release 2.1's top, four-state on its sources, and the stream window of its tile runs |
+| `make apb-source`, `make apb-synth` | release 2.2's sources in `build/apb/source` (release 2.1's with `eco/apb_drop_rtl.patch` and `eco/apb_drop_tb.patch`), and the synthesis of its RTL (variant `apb`) |
+| `make apb-edit`, `make apb-route`, `make apb-gds` | the ECO of release 2.2 on release 2.1's routed top (`flow/vre_top/eco_apb_drop.tcl`, `flow/vre_top/eco_apb_route.tcl`), its final stages and GDS (variant `apb` in `build/vre_top_g1200`) |
+| `make apb-top-signoff-g1200`, `make apb-top-signoff-g1125` | release 2.2's whole sign-off runs at 833 and 889 ps |
+| `make apb-flat-timing-g1200`, `make apb-flat-timing-g1125`, `make apb-clock-insertion-g1200`, `make apb-clock-insertion-g1125`, `make apb-tile-vias`, `make apb-top-checks`, `make apb-four-state` | release 2.2's own checks: flat timing and the clock at both clocks, the tile vias, SLVT, spine and scan shift through the chains with the new flop, and four-state on its sources |
 | `make four-state` | the Icarus check that no control output is unknown after reset |
 | `make unit-bench` | the unit testbench of the status registers |
 | `make top-bumps` | the micro-bump feed points of the top's sign-off, from its floorplan database |
