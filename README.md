@@ -31,8 +31,8 @@ made, so it is not yet released.
 
 Release 2.2 (section Release 2.2) is release 2.1 with the control port's
 acknowledge mended, as an ECO on release 2.1's top; it is the only
-release that carries the mend. Its mend passes at RTL, but its ECO is not routed yet, so it
-has no layout and is not signed off.
+release that carries the mend. Its mend passes at RTL, but its ECO is
+not routed yet, so it has no layout and is not signed off.
 
 ## Results
 
@@ -420,18 +420,19 @@ Release 2.2 is not built yet, and it is not signed off. The mend and its
 test are done and pass at RTL: the test fails on release 2.1's RTL with
 the defect's data (the dropped `LATE_PAIR` read's 0x00001008 completing a
 write of `GROUP_EN`, which then reads 0xF), and on the mended RTL the
-benches of both levels pass (`signoff --only lock,design,bench`, 16 of 16
-at 833 ps; CI runs both at both clocks). The synthesis of the patched RTL
+benches pass at both clocks (`signoff --only lock,design,bench` on both
+ECO levels, 16 of 16, in CI). The synthesis of the patched RTL
 and its `--early` run pass. The ECO's edit runs on release 2.1's routed top
-as `make` rebuilds it (six cells, no start cell moved or resized, hold
-+22.0 ps or more on the new paths at FF on global routes), but its
+as `make` rebuilds it (six cells, no start cell moved or resized; in the
+second trial hold was +22.0 ps or more on the new paths at FF on global
+routes), but its
 detailed routing has not closed: four trials left 15 to 100 router
 markers, most of them M2 shorts between the new cells and released wires
 that cross them, wherever the cells were placed, and two markers away
 from them on the rerouted clock leaf and response net (run record
-`runs/vre_top_apb.rst`, section 3). A fifth trial, which keeps the response net, was still routing when this
-README was written. So release 2.2 has no
-layout, no whole sign-off run at either clock and no own-check result,
+`runs/vre_top_apb.rst`, section 3). A fifth trial, which keeps the
+response net, was still routing when this README was written. So release
+2.2 has no layout, no whole sign-off run at either clock and no own-check result,
 and `make signoff`, which now builds and judges release 2.2, stops at its
 ECO build; `make signoff-2.1` judges release 2.1 on the builds before it.
 
