@@ -137,7 +137,11 @@ keeps the long response net: the acknowledge event reaches the response
 NAND2 through a new AND3 with the owner and the access phase (an AND2 of
 ``apb_psel`` and ``apb_penable``), so only the event's short net between
 the XOR2 and the NAND2 is touched, and the M4 short at (78.5, 139.7) um has
-no rerouted net left to come from. It was still routing when this record was written.
+no rerouted net left to come from. It ran with four threads beside the CI run, stopped in its first round on
+the same ``DRT-1231``, and when this record was written stood at 16
+markers after five iterations of its second round, where trials 1, 2 and
+4 had stood at 15 to 24 too. Its markers were not read, and it is not
+counted as a result.
 
 The ECO is therefore not routed, and release 2.2 has no layout, no
 sign-off run and no own-check result yet. The next step is one that the

@@ -431,7 +431,8 @@ markers, most of them M2 shorts between the new cells and released wires
 that cross them, wherever the cells were placed, and two markers away
 from them on the rerouted clock leaf and response net (run record
 `runs/vre_top_apb.rst`, section 3). A fifth trial, which keeps the
-response net, was still routing when this README was written. So release
+response net, stood at 16 markers after five iterations of its second
+round when this README was written, much as the others had. So release
 2.2 has no layout, no whole sign-off run at either clock and no own-check result,
 and `make signoff`, which now builds and judges release 2.2, stops at its
 ECO build; `make signoff-2.1` judges release 2.1 on the builds before it.
