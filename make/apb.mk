@@ -67,12 +67,13 @@ apb-synth: $(APB_RESULTS)/1_2_yosys.v
 # a chain and routes the touched nets globally (eco_apb_drop.tcl). The
 # routing stage routes the touched nets in detail (eco_apb_route.tcl), and the
 # flow's own final stages write the netlist, parasitics, reports and GDS.
-APB_ROUTE_ITERATIONS = 20
-APB_MARKER_ROUNDS    = 3
+APB_SITE_REACH_UM    = 30
+APB_ROUTE_ITERATIONS = 12
+APB_MARKER_ROUNDS    = 4
 APB_FREE_UM          = 0
 
 $(PG_TOP_STAMPS)/apb_edit.sha256: flow/vre_top/eco_apb_drop.tcl flow/vre_top/legalize.tcl FORCE
-	$(call tile_stamp)
+	$(call tile_stamp,APB_SITE_REACH_UM=$(APB_SITE_REACH_UM))
 
 $(PG_TOP_STAMPS)/apb_route.sha256: flow/vre_top/eco_apb_route.tcl flow/vre_top/eco_route.tcl FORCE
 	$(call tile_stamp,APB_ROUTE_ITERATIONS=$(APB_ROUTE_ITERATIONS) APB_MARKER_ROUNDS=$(APB_MARKER_ROUNDS) APB_FREE_UM=$(APB_FREE_UM) TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS))
@@ -85,7 +86,7 @@ $(APB_RESULTS)/5_6_eco_start.odb: $(PG_TOP_RESULTS)/6_final.odb
 $(APB_RESULTS)/5_7_eco_edit.odb: $(APB_RESULTS)/5_6_eco_start.odb $(G_TOP_WORK)/reports/asap7/vre_top/base/scan_chains.rpt \
                                  $(PG_TOP_STAMPS)/apb_edit.sha256
 	$(APB_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/eco_apb_drop.tcl RUN_LOG_NAME_STEM=5_7_eco_edit \
-	    ECO_INPUT=5_6_eco_start ECO_OUTPUT=5_7_eco_edit \
+	    ECO_INPUT=5_6_eco_start ECO_OUTPUT=5_7_eco_edit ECO_SITE_REACH_UM=$(APB_SITE_REACH_UM) \
 	    ECO_CHAINS_IN=$(G_TOP_WORK)/reports/asap7/vre_top/base/scan_chains.rpt ECO_CHAINS_OUT=$(APB_CHAINS)
 
 $(APB_RESULTS)/5_route.odb: $(APB_RESULTS)/5_7_eco_edit.odb $(PG_TOP_STAMPS)/apb_route.sha256

@@ -4,12 +4,12 @@
 
 # Every start cell keeps its master, place and orientation. The slave's
 # three response flops take the acknowledge through one NAND2 of the live
-# reset and the acknowledge event. Its output gains an OR3 with the new
-# owner flop and the access phase, so that an acknowledge completes only
-# the access that sent its request and is still presented. The owner flop
-# sits on the response flops' clock net and scan enable, and joins their
-# chain after apb_pready's flop. Flops drive QN only, so the owner is
-# carried inverted.
+# reset and the acknowledge event. The event now reaches that NAND2
+# through an AND3 with the new owner flop and the access phase, so that an
+# acknowledge completes only the access that sent its request and is still
+# presented. The owner flop sits on the response flops' clock net and scan
+# enable, and joins their chain after apb_pready's flop. Flops drive QN
+# only, so the owner is carried inverted.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
@@ -118,8 +118,12 @@ proc add_cell {master name x y connections} {
     [$inst findITerm $pin] connect $net
     touch $net
   }
-  $inst setLocation $x $y
+  lassign [free_site $master $x $y] site_x site_y orient crossing
+  $inst setOrient $orient
+  $inst setLocation $site_x $site_y
   $inst setPlacementStatus PLACED
+  puts [format "eco_apb_drop: %s at (%.3f, %.3f) um, %s, crossed by %d routed nets" $name \
+          [expr {double($site_x) / $::dbu}] [expr {double($site_y) / $::dbu}] $orient $crossing]
   lappend ::new_cells $inst
   return $inst
 }
@@ -200,52 +204,159 @@ set start [pin_net [find_inst u_apb_slave.u_hold_gate.icg] ENA]
 puts "eco_apb_drop: access gate [$waiting_gate getName], apb_psel [$select_net getName], apb_penable [$enable_net getName], start [$start getName]"
 
 # ----------------------------------------------------------------------------
-# Place of the owner logic
+# Sites of the new cells
 # ----------------------------------------------------------------------------
 
-# apb_pready's flop sits in the west pin field, where a first trial left
-# the owner flop at the die's edge and 15 router markers stayed around it
-# on M2 through two rounds of rerouting, and a second, 3 um east, left 24.
-# The owner logic goes instead to the least filled stretch of the spine
-# within 60 um east of that flop: the 5 um by 2 um bin whose fill, with
-# its two neighbours in the row, is least. The spine's top row, along the
-# tiles of row 3, is about a quarter filled.
+# The router leaves in place the wires that cross a new cell unless it is
+# told to route their nets again: placed where the spine's M2 was in use,
+# the new cells kept 15 to 24 shorts with such wires through every round.
+# Each new cell therefore takes, within ECO_SITE_REACH_UM of its place,
+# the free stretch of a spine row that the fewest routed nets cross on M1,
+# M2 or V1, and of those the nearest. The owner logic goes near
+# apb_pready's flop and the response gates near the response NAND2. The
+# nets that cross a chosen stretch lose their wires, so that the router
+# routes them again around the cell.
 set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($::env(ECO_SITE_REACH_UM) * $dbu)}]
+lassign [lmap value $::env(TOP_SPINE_CELLS) {expr {round($value * $dbu)}}] cells_y0 cells_y1
 lassign [$pready_flop getLocation] pready_x pready_y
-lassign [lmap value $::env(TOP_SPINE) {expr {round($value * $dbu)}}] spine_x0 spine_y0 spine_x1 spine_y1
-set bin_w [expr {5 * $dbu}]
-set bin_h [expr {2 * $dbu}]
-set filled [dict create]
+lassign [$response_gate getLocation] gate_x gate_y
+set area_x0 [expr {min($pready_x, $gate_x) - $reach}]
+set area_x1 [expr {max($pready_x, $gate_x) + $reach}]
+set area_y0 [expr {max($cells_y0, min($pready_y, $gate_y) - $reach)}]
+set area_y1 [expr {min($cells_y1, max($pready_y, $gate_y) + $reach)}]
+
+# Rows of the area, each with the intervals that cells take and those that
+# wires cross
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $area_y0 && [$box yMax] <= $area_y1 && [$box xMax] > $area_x0 && [$box xMin] < $area_x1} {
+    lappend rows $row
+  }
+}
+if {![llength $rows]} {
+  error "eco_apb_drop: no row between [expr {double($area_y0) / $dbu}] and [expr {double($area_y1) / $dbu}] um"
+}
+set taken   [dict create]
+set crossed [dict create]
+proc rows_over {y0 y1} {
+  set found {}
+  foreach row $::rows {
+    set box [$row getBBox]
+    if {$y1 > [$box yMin] && $y0 < [$box yMax]} {
+      lappend found $row
+    }
+  }
+  return $found
+}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller]} {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
     continue
   }
-  lassign [$inst getLocation] x y
-  set key [list [expr {($x - $spine_x0) / $bin_w}] [expr {($y - $spine_y0) / $bin_h}]]
-  dict incr filled $key [expr {[$master getWidth] * [$master getHeight] / $dbu}]
+  set box [$inst getBBox]
+  if {[$box xMax] <= $area_x0 || [$box xMin] >= $area_x1} {
+    continue
+  }
+  foreach row [rows_over [$box yMin] [$box yMax]] {
+    dict lappend taken $row [list [$box xMin] [$box xMax]]
+  }
 }
-set best ""
-for {set column [expr {($pready_x - $spine_x0) / $bin_w}]} \
-    {$column <= ($pready_x + 60 * $dbu - $spine_x0) / $bin_w} {incr column} {
-  for {set row 1} {$spine_y0 + ($row + 1) * $bin_h <= $spine_y1} {incr row} {
-    set area 0
-    foreach neighbour [list [expr {$column - 1}] $column [expr {$column + 1}]] {
-      if {[dict exists $filled [list $neighbour $row]]} {
-        incr area [dict get $filled [list $neighbour $row]]
+set wire_shapes 0
+set path_itr [odb::dbWirePathItr]
+set path     [odb::dbWirePath]
+set shape    [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $path_itr begin [$net getWire]
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $shape]} {
+      if {[[$shape cget -layer] getName] ni {M1 M2 V1}} {
+        continue
       }
-    }
-    if {$best eq "" || $area < [lindex $best 0]} {
-      set best [list $area $column $row]
+      set box [$shape cget -shape]
+      if {[$box xMax] <= $area_x0 || [$box xMin] >= $area_x1} {
+        continue
+      }
+      foreach row [rows_over [$box yMin] [$box yMax]] {
+        dict lappend crossed $row [list [$box xMin] [$box xMax] $net]
+        incr wire_shapes
+      }
     }
   }
 }
-lassign $best - column row
-set centre_x [expr {$spine_x0 + $column * $bin_w + $bin_w / 2}]
-set centre_y [expr {$spine_y0 + $row * $bin_h + $bin_h / 2}]
-puts [format "eco_apb_drop: owner logic at (%.2f, %.2f) um, bins filled to %.0f%%" \
-        [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] \
-        [expr {100.0 * [lindex $best 0] * $dbu / (3 * $bin_w * $bin_h)}]]
+puts "eco_apb_drop: [llength $rows] rows searched, $wire_shapes wire shapes over them"
+
+# Nets whose wires cross x0 to x1 in a row
+proc crossing_nets {row x0 x1} {
+  set nets {}
+  if {[dict exists $::crossed $row]} {
+    foreach interval [dict get $::crossed $row] {
+      lassign $interval a b net
+      if {$b > $x0 && $a < $x1 && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# The site for a master near (x, y): the stretches free of cells are tried
+# at the site nearest (x, y) and at the first site past each wire that
+# crosses them.
+set freed_nets {}
+proc free_site {master_name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  set width [$master getWidth]
+  set best ""
+  foreach row $::rows {
+    set box    [$row getBBox]
+    set site   [[$row getSite] getWidth]
+    set origin [$box xMin]
+    set cursor [expr {max($origin, $::area_x0)}]
+    set end    [expr {min([$box xMax], $::area_x1)}]
+    set intervals [lsort -integer -index 0 [expr {[dict exists $::taken $row] ? [dict get $::taken $row] : {}}]]
+    lappend intervals [list $end $end]
+    set wires [expr {[dict exists $::crossed $row] ? [dict get $::crossed $row] : {}}]
+    foreach interval $intervals {
+      lassign $interval x0 x1
+      set x0 [expr {min($x0, $end)}]
+      set first [expr {$origin + (($cursor - $origin + $site - 1) / $site) * $site}]
+      set last  [expr {$origin + (($x0 - $width - $origin) / $site) * $site}]
+      if {$last >= $first} {
+        set candidates [list [expr {$origin + ((min(max($x - $width / 2, $first), $last) - $origin) / $site) * $site}]]
+        foreach wire $wires {
+          set after [expr {$origin + (([lindex $wire 1] - $origin + $site - 1) / $site) * $site}]
+          if {$after >= $first && $after <= $last} {
+            lappend candidates $after
+          }
+        }
+        foreach at $candidates {
+          set count [llength [crossing_nets $row $at [expr {$at + $width}]]]
+          set distance [expr {abs($at + $width / 2 - $x) + abs([$box yMin] - $y)}]
+          if {$best eq "" || $count < [lindex $best 0] ||
+              ($count == [lindex $best 0] && $distance < [lindex $best 1])} {
+            set best [list $count $distance $row $at]
+          }
+        }
+      }
+      set cursor [expr {max($cursor, $x1)}]
+    }
+  }
+  if {$best eq ""} {
+    error "eco_apb_drop: no free stretch for $master_name within reach"
+  }
+  lassign $best count distance row at
+  dict lappend ::taken $row [list $at [expr {$at + $width}]]
+  foreach net [crossing_nets $row $at [expr {$at + $width}]] {
+    if {[lsearch -exact $::freed_nets $net] < 0} {
+      lappend ::freed_nets $net
+    }
+  }
+  return [list $at [[$row getBBox] yMin] [$row getOrient] $count]
+}
 
 # ----------------------------------------------------------------------------
 # Owner flop
@@ -253,13 +364,15 @@ puts [format "eco_apb_drop: owner logic at (%.2f, %.2f) um, bins filled to %.0f%
 
 # owner <= live and (start or (owner and presented and not apb_pready))
 set owner_inverse  [new_net u_apb_slave.owner_inverse]
-set owner          [gate INVx1_ASAP7_75t_L eco_apb_owner          $centre_x $centre_y [list A $owner_inverse]]
-set owner_next     [gate AO21x1_ASAP7_75t_L eco_apb_owner_keep    $centre_x $centre_y \
+set owner_flop [add_cell SDFHx1_ASAP7_75t_L {u_apb_slave.owner$_SDFF_PN0_} $pready_x $pready_y \
+                  [list QN $owner_inverse CLK [pin_net $pready_flop CLK] SE [pin_net $pready_flop SE]]]
+lassign [$owner_flop getLocation] owner_x owner_y
+set owner          [gate INVx1_ASAP7_75t_L eco_apb_owner          $owner_x $owner_y [list A $owner_inverse]]
+set owner_next     [gate AO21x1_ASAP7_75t_L eco_apb_owner_keep    $owner_x $owner_y \
                       [list A1 $owner A2 $access_ready B $start]]
-set owner_d        [gate AND2x2_ASAP7_75t_L eco_apb_owner_live    $centre_x $centre_y \
+set owner_d        [gate AND2x2_ASAP7_75t_L eco_apb_owner_live    $owner_x $owner_y \
                       [list A $owner_next B $live]]
-set owner_flop [add_cell SDFHx1_ASAP7_75t_L {u_apb_slave.owner$_SDFF_PN0_} $centre_x $centre_y \
-                  [list D $owner_d QN $owner_inverse CLK [pin_net $pready_flop CLK] SE [pin_net $pready_flop SE]]]
+[$owner_flop findITerm D] connect $owner_d
 
 # ----------------------------------------------------------------------------
 # Response term
@@ -281,7 +394,6 @@ foreach pin {A B} {
 }
 touch $event
 [$response_gate findITerm $event_pin] disconnect
-lassign [$response_gate getLocation] gate_x gate_y
 set presented [gate AND2x2_ASAP7_75t_L eco_apb_presented $gate_x $gate_y \
                  [list A $select_net B $enable_net]]
 set answer    [gate AND3x1_ASAP7_75t_L eco_apb_response $gate_x $gate_y \
@@ -363,17 +475,9 @@ puts "eco_apb_drop: owner flop stitched into chain $chain_number after $pready_n
 # Placement
 # ----------------------------------------------------------------------------
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# The new cells sit on free sites already: they join the spine's group,
+# as legalization would have them, and the check confirms their sites.
+prepare_legalization
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -389,6 +493,16 @@ foreach net [lsort -unique $touched_nets] {
   }
 }
 puts "eco_apb_drop: [llength $new_cells] cells added, wires of $destroyed released nets destroyed"
+set crossing 0
+foreach net $freed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr crossing
+    puts "eco_apb_drop: [$net getName] crossed a new cell and loses its wires"
+  }
+}
+puts "eco_apb_drop: wires of $crossing nets that crossed the new cells destroyed"
 
 global_route -end_incremental
 

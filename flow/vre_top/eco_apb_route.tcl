@@ -2,16 +2,16 @@
 # eco_apb_route.tcl  Detailed routing of the acknowledge ECO
 # ============================================================================
 
-# The router routes the touched nets, and after each round the nets that
-# the markers name lose their wires again. With ECO_FREE_UM above zero,
-# every signal net with a pin within that distance of a new cell loses
-# its wires first, and so does every one near a marker after each round;
-# clock nets keep theirs unless touched or named. In the west spine that
-# made things worse (2 um: 336 nets freed, 100 markers after 20
-# iterations, against 24 with the touched nets alone), so the stage runs
-# with it at zero. An open
-# net or a marker left after the last round stops the stage, with the
-# database written beside it for a look.
+# The router routes the touched nets, and those that crossed a new cell
+# (eco_apb_drop.tcl). After each round, the nets that a marker names lose
+# their wires again, with every net of the standard cells under the
+# marker. With ECO_FREE_UM above zero, every signal net with a pin within
+# that distance of a new cell loses its wires first, and so does every one
+# near a marker after each round; in the west spine that made things worse
+# (2 um: 336 nets freed, 100 markers after 20 iterations, against 24 with
+# the touched nets alone), so the stage runs with it at zero. An open net
+# or a marker left after the last round stops the stage, with the database
+# written beside it for a look.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route.tcl]
@@ -44,6 +44,29 @@ proc nets_near {x0 y0 x1 y1} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [is_free_net $net]} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Every signal and clock net of the standard cells under a box: a marker at
+# a pin is left where the router reaches that pin anew while the wires of
+# the cell's other pins stay, so those lose their wires with it.
+proc cell_nets {x0 y0 x1 y1} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
         lappend nets $net
       }
     }
@@ -124,6 +147,7 @@ for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS)} {incr round} {
   foreach marker $found {
     lassign $marker named box
     lappend nets {*}$named
+    lappend nets {*}[cell_nets {*}$box]
     if {$reach > 0} {
       lappend nets {*}[nets_near {*}$box]
     }
