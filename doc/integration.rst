@@ -740,9 +740,10 @@ The following were not run or not checked, and are stated so:
 
 Release 2.2 is release 2.1 with the control port's acknowledge mended
 (block specification, section 13). Its pins, pin order, outline, clocks,
-registers and cycle timing are release 2.1's, and so are its tile and its
-supply grid. Only the top's netlist and routes differ, by the cells that
-the ECO adds in the spine.
+registers and cycle timing are release 2.1's, and so are its tile and the
+top's supply grid. Its top is placed and routed afresh by release 2.0's
+flow, so the top's netlist, placement, clock tree and routes differ from
+release 2.1's, and its figures are its own (README, section Release 2.2).
 
 A host that keeps its APB master running through an APB reset sees the
 difference. In releases 1.0 to 2.1 an access that the master drops at the
@@ -754,7 +755,7 @@ low. From release 2.2 an acknowledge completes only the access that
 sent its request, as the interface specification, section 4.3, gives.
 
 ``make handoff`` writes release 2.2's views into ``build/handoff``, with
-the same file names and constraints as release 2.1's (section 10.4), once
-the ECO's layout is built; its detailed routing has not closed yet
-(run record ``runs/vre_top_apb.rst``), so until then the views to
-integrate are release 2.1's, which ``make handoff-2.1`` writes.
+the same file names and constraints as release 2.1's (section 10.4); its
+top's Liberty and LEF come from the new layout, so a host that timed
+against release 2.1's top views times again against these.
+``make handoff-2.1`` writes release 2.1's views.

@@ -1028,32 +1028,37 @@ before, while the access was still presented, so ``apb_pready`` is high in
 the cycle after the drop. Nothing completes on it, because the next access
 is in its setup phase or no access is presented.
 
-13.2 Implementation as an ECO
------------------------------
+13.2 Implementation
+-------------------
 
-The change is an ECO on the routed top of release 2.1, as ``make``
-rebuilds it. The RTL and testbench changes are patches
-(``eco/apb_drop_rtl.patch``, ``eco/apb_drop_tb.patch``) that ``make
-apb-source`` applies to a copy of release 2.1's sources, and the patched
-RTL is synthesized as the top was, so that equivalence compares the ECO
-layout with the change as written.
+The RTL and testbench changes are patches (``eco/apb_drop_rtl.patch``,
+``eco/apb_drop_tb.patch``) that ``make apb-source`` applies to a copy of
+release 2.1's sources.
 
-In the released netlist the three response flops of the slave take the
-acknowledge through one NAND2 of the slave's live reset and the
-acknowledge event. The ECO feeds that gate, in place of the event, an
-AND3 of the event, the owner and the access phase, so every response flop
-sees the new term through the released gate and its long output net
-keeps its wires. The owner flop is a scan flop on the response flops'
-clock net and scan enable, stitched into their chain after
-``apb_pready``'s flop, and its next state is formed by three gates from
-the released start and access nets. Every start cell is locked, the new
-cells are legalized into the least filled stretch of the spine near the
-slave, the touched nets are routed again, and hold is repaired on the new
-nets alone.
+In the mended netlist the owner is a scan flop of the slave, on the
+response flops' clock, in the top's scan chains like any other flop, and
+the response flops load only from the acknowledge with the owner set and
+the access presented.
 
-The ECO has its own sign-off configurations at both clocks,
+The top of release 2.2 is a new run of release 2.0's top flow on the
+patched RTL, with release 2.0's tile, tile views, start files (outline,
+pins, pin order and the tiles' places), constraints and settings, in a
+work folder of its own. Release 2.1's grid is then added to it by the
+same metal-only stage as to release 2.0's top, with the same settings
+(section 12). Two scripted stages then change the routed database: one
+replaces any delay cell that the repair on extracted wires left over the
+slew limit by the smallest buffer that meets it, and one takes out the
+delay buffer that the tree stage put between the ``clk_core`` port and
+the trunk, so that the routed mean clock arrival at the top's flops
+stays within 10 ps of release 1.x's, as section 11.3 requires of the
+grade. The change was first made as an ECO on release 2.1's routed top,
+whose detailed routing did not close; its scripts stay in the tree
+outside the build (README, section Release 2.2).
+
+The top has its own sign-off configurations at both clocks,
 ``vre_top_g1200_apb`` (833 ps) and ``vre_top_g1125_apb`` (889 ps), with
-release 2.1's locked limits, a ``[frozen]`` table that keeps the pins,
-their order, the outline and the placement of release 2.1's top, and
-goals of its own: no cell removed or moved and at most 100 cells added.
-Each top's ``[[macro]]`` reads release 2.1's tile run at its clock.
+release 2.1's locked limits and a ``[frozen]`` table that keeps release
+1.x's outline, pins and pin order from the grade's start files, as
+releases 2.0 and 2.1 keep them. Equivalence compares the layout with the
+run's own synthesis of the patched RTL. Each top's ``[[macro]]`` reads
+release 2.1's tile run at its clock.

@@ -619,8 +619,9 @@ Release 2.2 (block specification, section 13) mends the control port's
 acknowledge. Its sources are release 2.1's with two patches applied on
 top by ``make apb-source``: ``eco/apb_drop_rtl.patch`` on the slave and
 ``eco/apb_drop_tb.patch`` on the testbench. The test patch adds to the
-``apb_reset`` run three reads that the master drops at an APB reset,
-driven cycle by cycle at the pins:
+``apb_reset`` run five reads that the master drops at an APB reset,
+driven cycle by cycle at the pins. In the first three the master drops
+the read one edge after the pin is first sampled low:
 
 =====================  ==========================================================
 ``clk_apb`` edge       Pins
@@ -636,6 +637,14 @@ s + 5 on               access phase of the write, held over the reset, which
 
 The reads are of ``LATE_PAIR`` and ``INFO``, each followed by a write
 (0xA, then 0x5), and of tile 10's ``DROP_COUNT``, followed by no access.
+In the last two, of ``LATE_PAIR`` and ``INFO`` again with writes of 0x3
+and 0xC, the master drops the read as the pin falls, so the write's setup
+phase is at s + 3 and its access phase at s + 4. The dropped read's
+acknowledge reaches the slave at s + 4, one edge before the slave's reset
+acts: in the first cases it meets the write's setup phase, in the last
+two its access phase, which only the owner flop keeps from completing the
+write. Without those two, the mutant that holds the owner at 1 survived
+both sign-off runs of the new layout's first build.
 The test fails the run when the write completes while ``rst_apb_n`` is
 low, when it completes with ``apb_prdata`` or ``apb_pslverr`` other than
 zero, or when it has not completed 64 cycles after its setup phase, and
@@ -650,8 +659,8 @@ idle case raises ``apb_pready`` with ``apb_psel`` low. CI builds that
 bench on release 2.1's RTL and requires the failure
 (``apb_drop_unmended``). On the mended slave the bench's 11 runs other
 than the model replay passed at 833 and 889 ps with two seeds each, built
-with Verilator outside sign-off, and the ECO levels' benches run the test
-in every sign-off run.
+with Verilator outside sign-off, and release 2.2's levels' benches run
+the test in every sign-off run.
 
 The case that section 13.1 of the block specification leaves open, a
 master that drops an access at the edge at which its ``apb_pready`` is

@@ -1,5 +1,5 @@
 # ============================================================================
-# apb.mk  Release 2.2: control-port acknowledge mended as an ECO
+# apb.mk  Release 2.2: control-port acknowledge mended, top run afresh
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -32,90 +32,108 @@ $(APB_STAMP): $(APB_INPUTS)
 apb-source: $(APB_STAMP)
 
 # ----------------------------------------------------------------------------
-# Synthesis of the patched RTL
+# Top of release 2.2
 # ----------------------------------------------------------------------------
 
-# The patched RTL is synthesized as release 2.0's top was, into the flow
-# variant 'apb' of the grade's top. Equivalence compares the ECO layout
-# with this netlist.
-APB_RESULTS = $(G_TOP_WORK)/results/asap7/vre_top/apb
-APB_REPORTS = $(G_TOP_WORK)/reports/asap7/vre_top/apb
-APB_CHAINS  = $(APB_REPORTS)/scan_chains.rpt
+# Release 2.2 was first made as an ECO on release 2.1's routed top
+# (flow/vre_top/eco_apb_drop.tcl, flow/vre_top/eco_apb_route.tcl). Its
+# detailed routing did not close in seven trials (runs/vre_top_apb.rst,
+# section 3), so the top is run afresh instead. The ECO's scripts stay in
+# the tree outside the build; make apb-edit and apb-route run them at
+# commit d82c167.
+#
+# The top of release 2.2 is placed and routed afresh from the patched RTL
+# by release 2.0's top flow, with release 2.0's tile, tile views, start
+# files, constraints and settings, in a work folder of its own. Release
+# 2.1's grid then goes on it as it went on release 2.0's top
+# (flow/vre_top/pg_grid.py, the same settings), in the variant 'pg' of that
+# folder, and the flow's own final stages write its netlist, parasitics,
+# reports and GDS.
+APB_WORK    = $(CURDIR)/build/vre_top_apb
+APB_BASE    = $(APB_WORK)/results/asap7/vre_top/base
+APB_RESULTS = $(APB_WORK)/results/asap7/vre_top/pg
+APB_REPORTS = $(APB_WORK)/reports/asap7/vre_top/pg
+APB_CHAINS  = $(APB_WORK)/reports/asap7/vre_top/base/scan_chains.rpt
+APB_STAMPS  = $(APB_WORK)/stamps
 
-APB_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/vre_top_g1200/config.mk WORK_HOME=$(G_TOP_WORK) \
-           TOP_DESIGN_JSON=$(CURDIR)/apb/design_g1200.json TILE_VIEWS=$(G_TOP_WORK)/tile \
-           NUM_CORES=$(TOP_CORES) FLOW_VARIANT=apb ADDITIONAL_GDS=$(G_TILE_RESULTS)/6_final.gds
-APB_EARLY = $(APB_FLOW) DONT_USE_CELLS='$(TOP_DONT_USE)'
-APB_LATE  = $(APB_FLOW) DONT_USE_CELLS='$(TOP_HOLD_DONT_USE)'
+# make/g1200.mk's arguments for the grade's top, with this folder and the
+# patched sources' design file (the later assignment on a command line wins)
+APB_ARGS = $(G_TOP_ARGS) TOP_WORK=$(APB_WORK) TOP_JSON=$(CURDIR)/apb/design_g1200.json
 
-$(APB_RESULTS)/1_2_yosys.v: $(APB_STAMP) apb/design_g1200.json $(G_TOP_WORK)/tile/vre_tile_ss.lib \
-                            constraints/vre_top_g1200_flow.sdc flow/vre_top_g1200/config.mk
-	$(APB_EARLY) do-yosys-canonicalize do-yosys
-	test -s $@
+APB_PG_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(CURDIR)/flow/vre_top_g1200/config.mk WORK_HOME=$(APB_WORK) \
+              TOP_DESIGN_JSON=$(CURDIR)/apb/design_g1200.json TILE_VIEWS=$(G_TOP_WORK)/tile \
+              NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_HOLD_DONT_USE)' FLOW_VARIANT=pg \
+              ADDITIONAL_GDS=$(G_TILE_RESULTS)/6_final.gds
 
-.PHONY: apb-synth
+.PHONY: apb-synth apb-final
 
-apb-synth: $(APB_RESULTS)/1_2_yosys.v
+# The grade's top flow on the patched RTL, to synthesis or to its final
+# database, on release 2.0's tile views (written by the grade's rules from
+# the furthest stage of release 2.0's tile when they are missing).
+apb-synth: $(APB_STAMP)
+	$(MAKE) --no-print-directory $(APB_ARGS) top-synth
 
-# ----------------------------------------------------------------------------
-# ECO stages on release 2.1's top
-# ----------------------------------------------------------------------------
+apb-final: $(APB_STAMP)
+	$(MAKE) --no-print-directory $(APB_ARGS) top-final
 
-# The ECO starts from release 2.1's routed top as make rebuilds it. The
-# edit adds the acknowledge owner and its gates, stitches the new flop into
-# a chain and routes the touched nets globally (eco_apb_drop.tcl). The
-# routing stage routes the touched nets in detail (eco_apb_route.tcl), and the
-# flow's own final stages write the netlist, parasitics, reports and GDS.
-APB_SITE_REACH_UM    = 30
-APB_ROUTE_ITERATIONS = 12
-APB_MARKER_ROUNDS    = 4
-APB_FREE_UM          = 0
+.PRECIOUS: $(APB_STAMPS)/pg_grid.sha256
 
-$(PG_TOP_STAMPS)/apb_edit.sha256: flow/vre_top/eco_apb_drop.tcl flow/vre_top/legalize.tcl FORCE
-	$(call tile_stamp,APB_SITE_REACH_UM=$(APB_SITE_REACH_UM))
+$(APB_STAMPS)/pg_grid.sha256: flow/vre_top/pg_grid.py FORCE
+	$(call tile_stamp,TOP_PG_SEARCH_UM=$(TOP_PG_SEARCH_UM) TOP_PG_M8_PITCH_UM=$(TOP_PG_M8_PITCH_UM) TOP_PG_M9_PITCH_UM=$(TOP_PG_M9_PITCH_UM))
 
-$(PG_TOP_STAMPS)/apb_route.sha256: flow/vre_top/eco_apb_route.tcl flow/vre_top/eco_route.tcl FORCE
-	$(call tile_stamp,APB_ROUTE_ITERATIONS=$(APB_ROUTE_ITERATIONS) APB_MARKER_ROUNDS=$(APB_MARKER_ROUNDS) APB_FREE_UM=$(APB_FREE_UM) TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS))
-
-$(APB_RESULTS)/5_6_eco_start.odb: $(PG_TOP_RESULTS)/6_final.odb
+$(APB_RESULTS)/5_7_grid.odb: $(APB_BASE)/6_final.odb $(APB_STAMPS)/pg_grid.sha256
 	mkdir -p $(@D) $(APB_REPORTS)
-	cp $< $@
-	cp $(PG_TOP_RESULTS)/6_final.sdc $(APB_RESULTS)/5_6_eco_start.sdc
+	TOP_PG_SEARCH_UM=$(TOP_PG_SEARCH_UM) TOP_PG_M8_PITCH_UM=$(TOP_PG_M8_PITCH_UM) \
+	    TOP_PG_M9_PITCH_UM=$(TOP_PG_M9_PITCH_UM) \
+	    $(OPENROAD) -python -exit flow/vre_top/pg_grid.py $< $(@D)/5_7_grid_new.odb $(APB_REPORTS)/pg_grid.rpt
+	grep -q 'no cell and no signal wire changed' $(APB_REPORTS)/pg_grid.rpt
+	mv $(@D)/5_7_grid_new.odb $@
+	cp $(APB_BASE)/6_final.sdc $(APB_RESULTS)/5_7_grid.sdc
 
-$(APB_RESULTS)/5_7_eco_edit.odb: $(APB_RESULTS)/5_6_eco_start.odb $(G_TOP_WORK)/reports/asap7/vre_top/base/scan_chains.rpt \
-                                 $(PG_TOP_STAMPS)/apb_edit.sha256
-	$(APB_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/eco_apb_drop.tcl RUN_LOG_NAME_STEM=5_7_eco_edit \
-	    ECO_INPUT=5_6_eco_start ECO_OUTPUT=5_7_eco_edit ECO_SITE_REACH_UM=$(APB_SITE_REACH_UM) \
-	    ECO_CHAINS_IN=$(G_TOP_WORK)/reports/asap7/vre_top/base/scan_chains.rpt ECO_CHAINS_OUT=$(APB_CHAINS)
+# Delay cells that the repair on extracted wires left over the slew limit
+# take buffers (flow/vre_top/eco_slew.tcl), on the base run's parasitics:
+# the grid stage changes no signal wire.
+APB_SLEW_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
-$(APB_RESULTS)/5_route.odb: $(APB_RESULTS)/5_7_eco_edit.odb $(PG_TOP_STAMPS)/apb_route.sha256
-	$(APB_LATE) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/eco_apb_route.tcl RUN_LOG_NAME_STEM=5_8_eco_route \
-	    ECO_INPUT=5_7_eco_edit ECO_OUTPUT=5_8_eco_route TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS) \
-	    ECO_ROUTE_ITERATIONS=$(APB_ROUTE_ITERATIONS) ECO_MARKER_ROUNDS=$(APB_MARKER_ROUNDS) ECO_FREE_UM=$(APB_FREE_UM)
-	cp $(APB_RESULTS)/5_8_eco_route.odb $@
-	cp $(APB_RESULTS)/5_6_eco_start.sdc $(APB_RESULTS)/5_route.sdc
+$(APB_STAMPS)/slew.sha256: flow/vre_top/eco_slew.tcl flow/vre_top/eco_route.tcl flow/vre_top/legalize.tcl FORCE
+	$(call tile_stamp,APB_SLEW_BUFFERS=$(APB_SLEW_BUFFERS) TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS))
+
+$(APB_RESULTS)/5_8_slew.odb: $(APB_RESULTS)/5_7_grid.odb $(APB_STAMPS)/slew.sha256
+	$(APB_PG_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_8_slew \
+	    ECO_INPUT=5_7_grid ECO_OUTPUT=5_8_slew ECO_SPEF=$(APB_BASE)/6_final.spef \
+	    ECO_SLEW_BUFFERS='$(APB_SLEW_BUFFERS)' ECO_ROUTE_ITERATIONS=20 \
+	    TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS)
+
+# The tree stage's trunk delay buffer left the routed mean arrival at the
+# top's flops 13.8 ps (SS) and 14.2 ps (FF) later than release 1.x's, over
+# the 10 ps window, so it comes out again (flow/vre_top/eco_trunk.tcl).
+APB_TRUNK_REMOVE = 1
+
+$(APB_STAMPS)/trunk.sha256: flow/vre_top/eco_trunk.tcl flow/vre_top/eco_route.tcl FORCE
+	$(call tile_stamp,APB_TRUNK_REMOVE=$(APB_TRUNK_REMOVE) TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS))
+
+$(APB_RESULTS)/5_route.odb: $(APB_RESULTS)/5_8_slew.odb $(APB_STAMPS)/trunk.sha256
+	$(APB_PG_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/eco_trunk.tcl RUN_LOG_NAME_STEM=5_9_trunk \
+	    ECO_INPUT=5_8_slew ECO_OUTPUT=5_9_trunk ECO_TRUNK_REMOVE=$(APB_TRUNK_REMOVE) \
+	    ECO_ROUTE_ITERATIONS=20 TOP_ECO_ACCESS_ROUNDS=$(TOP_ECO_ACCESS_ROUNDS)
+	cp $(APB_RESULTS)/5_9_trunk.odb $@
+	cp $(APB_RESULTS)/5_7_grid.sdc $(APB_RESULTS)/5_route.sdc
 
 $(APB_RESULTS)/6_final.odb: $(APB_RESULTS)/5_route.odb
-	$(APB_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(APB_PG_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(APB_RESULTS)/6_final.gds: $(APB_RESULTS)/6_final.odb $(G_TILE_RESULTS)/6_final.gds
-	$(APB_LATE) do-gds
+	$(APB_PG_FLOW) do-gds
 
-$(APB_RESULTS)/6_final.v $(APB_RESULTS)/6_final.spef $(APB_RESULTS)/6_final.def: $(APB_RESULTS)/6_final.odb ;
+$(APB_RESULTS)/6_final.v $(APB_RESULTS)/6_final.spef: $(APB_RESULTS)/6_final.odb ;
 
-.PHONY: apb-edit apb-route apb-final apb-gds
+.PHONY: apb-route apb-gds
 
-apb-edit: pg-top-final
-	$(MAKE) --no-print-directory $(APB_RESULTS)/5_7_eco_edit.odb
-
-apb-route: apb-edit
+apb-route: apb-final
 	$(MAKE) --no-print-directory $(APB_RESULTS)/5_route.odb
 
-apb-final: apb-route
-	$(MAKE) --no-print-directory $(APB_RESULTS)/6_final.odb
-
-apb-gds: apb-final pg-top-gds
+apb-gds: apb-route
 	$(MAKE) --no-print-directory $(APB_RESULTS)/6_final.gds
 
 # ============================================================================
@@ -126,8 +144,7 @@ apb-gds: apb-final pg-top-gds
 # top's [[macro]] reads release 2.1's tile run at its clock.
 .PHONY: $(addprefix apb-top-signoff-,$(PG_CLOCKS))
 
-$(addprefix apb-top-signoff-,$(PG_CLOCKS)): apb-top-signoff-%: $(APB_STAMP) $(APB_RESULTS)/1_2_yosys.v \
-                                                             $(APB_RESULTS)/6_final.gds
+$(addprefix apb-top-signoff-,$(PG_CLOCKS)): apb-top-signoff-%: $(APB_STAMP) $(APB_RESULTS)/6_final.gds
 	signoff run signoff/vre_top_$*_apb.toml -j $(NUM_CORES) --out build/signoff/vre_top_$*_apb_full
 	$(call signoff_verdict,build/signoff/vre_top_$*_apb_full)
 
@@ -166,3 +183,21 @@ apb-top-checks: $(APB_RESULTS)/6_final.odb
 
 apb-four-state: $(APB_STAMP)
 	scripts/four_state.sh --source $(APB_SOURCE)
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+APB_PICTURE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(CURDIR)/flow/vre_top_g1200/config.mk WORK_HOME=$(APB_WORK) \
+              TOP_DESIGN_JSON=$(CURDIR)/apb/design_g1200.json TILE_VIEWS=$(G_TOP_WORK)/tile \
+              NUM_CORES=$(TOP_CORES) run RUN_SCRIPT=$(CURDIR)/flow/vre_top/picture.tcl
+
+runs/vre_top_apb_route.png: $(APB_RESULTS)/6_final.odb flow/vre_top/picture.tcl
+	$(APB_PICTURE) RUN_LOG_NAME_STEM=picture_route PICTURE_ODB=$< PICTURE_WIDTH=800 \
+	    PICTURE_FILE=$(APB_WORK)/route_picture.png PICTURE_HIDDEN='M1 V1 M8 V8 M9'
+	convert $(APB_WORK)/route_picture.png -colors 16 $@
+
+.PHONY: apb-picture
+
+apb-picture: runs/vre_top_apb_route.png

@@ -355,7 +355,7 @@ signoff-lane-2.x:
 	$(MAKE) -j 1 g1200-top-views || { echo "make signoff: grade tile views failed"; exit 1; }
 	$(MAKE) -j 1 g1200-top-gds || { echo "make signoff: grade top build failed"; exit 1; }
 	$(MAKE) -j 1 pg-top-gds || { echo "make signoff: release 2.1 top build failed"; exit 1; }
-	$(MAKE) -j 1 apb-gds apb-synth || { echo "make signoff: release 2.2 ECO build failed"; exit 1; }
+	$(MAKE) -j 1 apb-gds || { echo "make signoff: release 2.2 top build failed"; exit 1; }
 	$(MAKE) -j $(SIGNOFF_JOBS_22) $(addprefix judge-,$(SIGNOFF_JUDGED_22))
 
 # Every patched copy is made first, so that no two lanes write one at once.

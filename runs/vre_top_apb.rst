@@ -129,23 +129,65 @@ place does not decide them. The router keeps every released wire that no
 marker names, and a rerouted marker net was laid over the new pins again.
 The two markers away from the new cells came back in trial 4 too.
 
-4. Trial 5 and what is open
-===========================
+4. Trials 5 to 7
+================
 
 Trial 5, made in a scratch variant of the same start with four threads,
 keeps the long response net: the acknowledge event reaches the response
 NAND2 through a new AND3 with the owner and the access phase (an AND2 of
 ``apb_psel`` and ``apb_penable``), so only the event's short net between
-the XOR2 and the NAND2 is touched, and the M4 short at (78.5, 139.7) um has
-no rerouted net left to come from. It ran with four threads beside the CI run, stopped in its first round on
-the same ``DRT-1231``, and when this record was written stood at 16
-markers after five iterations of its second round, where trials 1, 2 and
-4 had stood at 15 to 24 too. Its markers were not read, and it is not
-counted as a result.
+the XOR2 and the NAND2 is touched, and the M4 short at (78.5, 139.7) um
+has no rerouted net left to come from. It stood at 16 markers after five
+iterations of its second round when the session that ran it ended, and
+its markers were not read; it is not counted as a result. Every later
+trial keeps this netlist edit.
 
-The ECO is therefore not routed, and release 2.2 has no layout, no
-sign-off run and no own-check result yet. The next step is one that the
-markers point to: free, before the first round, the wires of every net
-whose shapes cross a new cell or a new cell's pin access, not of the nets
-with pins nearby (trial 3), and the leaf's neighbours at (19.6, 145.2) um
-where the clock leaf's reroute meets ``u_apb_reset.u_sync.first_stage``.
+The markers of trials 1 to 5 followed the new cells because the router
+keeps the wires that cross a new cell unless a marker names their net,
+and a net freed by a marker round was laid over the new pins again. A
+count of the routed shapes over the cells of trial 5 (an OpenROAD script
+over the edit's database) found 2 to 6 routed nets crossing each new
+cell on M2, and 8 on M2 and M3 over the owner flop, whose D, SE and SI
+pins and part of whose obstructions are on M2. Over the west spine (x 2 to 70
+um, the cell rows) no stretch of 2.2 um in any row, and none of 1.4 um,
+is crossed by no routed net.
+
+Trials 6 and 7 therefore place each new cell on the free stretch of a
+spine row, within 30 um, that the fewest routed nets cross on M1, M2 or
+V1, nearest its place, free the wires of those nets before routing, and
+in each marker round also free every net of the standard cells under a
+marker (``eco_apb_drop.tcl`` and ``eco_apb_route.tcl`` at commit
+``d82c167``; 12 iterations a round, at most four marker rounds, four
+threads):
+
+======  ===========================================  ============================================
+Trial   Placement                                    Markers
+======  ===========================================  ============================================
+6       sites crossed by no net, but searched past   107 after the first iteration, 7 after the
+        the area whose wires were counted; the       second round (M2 shorts at the owner flop,
+        legalizer moved the owner logic 1.5 um,      one M3 short of ``net19`` with VDD); stopped
+        back under wires (53.1, 145.5 um)            in the first marker round for trial 7
+7       owner flop at (3.456, 142.560) um, crossed   92 after the first iteration; after the
+        by ``net2203`` alone (freed); its three      ``DRT-1231`` round 110, 9, 2, then 1 from
+        gates at (4.4 to 5.7, 142.6 to 143.6) um     the fifth iteration on; the same 1 after
+        and the response gates at (20.3, 139.3)      marker rounds 1 and 2
+        and (20.8, 144.2) um, crossed by none
+======  ===========================================  ============================================
+
+Every M2 short at the new cells was gone in trial 7. The marker that stayed
+is the rerouted clock leaf's own: a V3 cut-spacing marker of
+``clknet_2_1__leaf_clk_apb_regs`` at (15.26, 145.08) um, on the leaf's M4
+trunk, which no marker round cleared::
+
+    violation type: Lef58CutSpacingTable
+        srcs: net:clknet_2_1__leaf_clk_apb_regs
+        bbox = (15.2640, 145.0800) - (15.2820, 145.1040) on Layer V3
+
+The owner flop must sit on a ``clk_apb`` leaf, and the router routes a
+net again only whole, so any ECO that adds a flop reroutes a whole leaf
+(this one had ten flops) through the dense west spine; in trials 1 to 5 the same leaf
+left an end-of-line marker at (19.6, 145.2) um, on the same trunk. The
+ECO did not close in seven trials, so release 2.2's top is a new run
+instead (section 5). ``make apb-edit`` and ``make apb-route`` run the
+ECO's scripts at commit ``d82c167``; they stay in the tree outside the
+build and CI.

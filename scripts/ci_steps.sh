@@ -12,7 +12,7 @@ TOP_BASE=build/vre_top/results/asap7/vre_top/base
 ECO_BASE=build/vre_top/results/asap7/vre_top/eco
 G_TILE_BASE=build/vre_tile_g1200/results/asap7/vre_tile/base
 G_TOP_BASE=build/vre_top_g1200/results/asap7/vre_top/base
-APB_BASE=build/vre_top_g1200/results/asap7/vre_top/apb
+APB_BASE=build/vre_top_apb/results/asap7/vre_top/base
 
 # signoff takes every core of the machine unless given -j. The layout lane's
 # flow holds 8 threads (NUM_CORES), so the two function lanes get 6 between
@@ -155,7 +155,7 @@ layout() {
     step g1200_top_start      make g1200-top-start-area
     step g1200_top_early      signoff run signoff/vre_top_g1200.toml --early $G_TOP_BASE/1_2_yosys.v
 
-    # Release 2.2's synthesis of the mended slave
+    # Release 2.2's top synthesis, with the mended slave
     step apb_synth            make apb-synth
     step apb_early            signoff run signoff/vre_top_g1200_apb.toml --early $APB_BASE/1_2_yosys.v
 }

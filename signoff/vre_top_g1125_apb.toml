@@ -6,34 +6,23 @@ include = "signoff/vre_top_g1125_pg.limits.toml"
 design  = "apb/design_g1125.json"
 patience = 8
 
-# The synthesized netlist is that of the patched RTL, so that equivalence
-# compares the ECO layout with the change as written. At 889 ps the modes
+# Release 2.2's top is a new run of the grade's top flow on the patched
+# RTL, with release 2.1's grid added to it (make/apb_run.mk). Equivalence
+# compares its layout with the run's own synthesis. At 889 ps the modes
 # are release 1.x's, the requirements' constraints.
 [files]
-synth = "build/vre_top_g1200/results/asap7/vre_top/apb/1_2_yosys.v"
-odb   = "build/vre_top_g1200/results/asap7/vre_top/apb/6_final.odb"
-gds   = "build/vre_top_g1200/results/asap7/vre_top/apb/6_final.gds"
+synth = "build/vre_top_apb/results/asap7/vre_top/base/1_2_yosys.v"
+odb   = "build/vre_top_apb/results/asap7/vre_top/pg/6_final.odb"
+gds   = "build/vre_top_apb/results/asap7/vre_top/pg/6_final.gds"
 
 # ============================================================================
-# ECO on release 2.1
+# Drop-in frame
 # ============================================================================
 
 [frozen]
-start  = "build/vre_top_g1200/results/asap7/vre_top/pg/6_final.odb"
-keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "release 2.2 mends the control port's acknowledge in the routed top of release 2.1 without moving its cells or pins"
-
-[[goal]]
-figure = "cells_added"
-max    = 100
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
+start  = "g1200/start/vre_top.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 2.2 drops into the cluster in place of releases 1.x to 2.1, so its new top keeps their outline, pins and pin order"
 
 # ============================================================================
 # Hardened tile

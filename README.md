@@ -30,9 +30,9 @@ of its levels on the development build, but its release run has not been
 made, so it is not yet released.
 
 Release 2.2 (section Release 2.2) is release 2.1 with the control port's
-acknowledge mended, as an ECO on release 2.1's top; it is the only
-release that carries the mend. Its mend passes at RTL, but its ECO is
-not routed yet, so it has no layout and is not signed off.
+acknowledge mended; it is the only release that carries the mend. Its top
+is a new run of release 2.0's top flow on the mended RTL, since the ECO
+on release 2.1's top did not close in routing.
 
 ## Results
 
@@ -399,57 +399,46 @@ master drops at an APB reset no longer completes the master's next access
 (interface specification, section 4.3; block specification, section 13).
 The slave gains an owner flop, set by the cycle that sends a request and
 kept while the same access is presented, and its response flops take an
-acknowledge only while the owner is set and the access presented. The
-change is an ECO on release 2.1's routed top: the RTL and test changes
-are `eco/apb_drop_rtl.patch` and `eco/apb_drop_tb.patch`, which `make
-apb-source` applies to a copy of release 2.1's sources, and
-`flow/vre_top/eco_apb_drop.tcl` adds six cells to release 2.1's database
-as `make` rebuilds it, with every start cell locked; the tile, the grid,
-the pins and the views' names are release 2.1's. Its levels are
+acknowledge only while the owner is set and the access presented. The RTL
+and test changes are `eco/apb_drop_rtl.patch` and `eco/apb_drop_tb.patch`,
+which `make apb-source` applies to a copy of release 2.1's sources.
+
+The change was first made as an ECO on release 2.1's routed top. Its
+detailed routing did not close in seven trials: the last left one router
+marker, on the clock leaf that the new flop joins, through two rounds of
+rerouting (run record `runs/vre_top_apb.rst`, sections 3 and 4). The
+ECO's scripts (`flow/vre_top/eco_apb_drop.tcl`,
+`flow/vre_top/eco_apb_route.tcl`) stay in the tree outside the build and
+CI; `make apb-edit` and `make apb-route` run them at commit `d82c167`.
+
+Release 2.2's top is therefore a new run: release 2.0's top flow on the
+patched RTL (`make apb-final`, work folder `build/vre_top_apb`), with
+release 2.0's tile, tile views, start files, constraints and settings;
+release 2.1's grid added by the same metal-only stage (`pg_grid.py`); and
+two scripted ECO stages on the routed database (`make apb-gds`): one delay
+cell that the repair on extracted wires had put on a long wire to
+`apb_prdata[27]`, 114 ps over the slew limit, takes a BUFx2
+(`flow/vre_top/eco_slew.tcl`), and the trunk delay buffer that the tree
+stage added comes out again, because the routed mean clock arrival at the
+top's flops was 13.8 ps later than release 1.x's, over its 10 ps window
+(`flow/vre_top/eco_trunk.tcl`). The tile is release 2.0's. Its levels are
 `vre_top_g1200_apb` (833 ps) and `vre_top_g1125_apb` (889 ps), with
-release 2.1's locked limits, a `[frozen]` table (pins, pin order, outline,
-placement of release 2.1's top) and goals of their own (at most 100 cells
-added, none removed or moved); each reads release 2.1's tile run at its
-clock.
+release 2.1's locked limits and a `[frozen]` table that keeps release
+1.x's outline, pins and pin order; each reads release 2.1's tile run at
+its clock.
 
 Releases 1.0, 1.1, 2.0 and 2.1 do not carry the mend; release 2.2 does.
 A host on an earlier release should start no access while `rst_apb_n` is
 low (integration notes, section 12).
 
-Release 2.2 is not built yet, and it is not signed off. The mend and its
-test are done and pass at RTL: the test fails on release 2.1's RTL with
-the defect's data (the dropped `LATE_PAIR` read's 0x00001008 completing a
-write of `GROUP_EN`, which then reads 0xF), and on the mended RTL the
-benches pass at both clocks (`signoff --only lock,design,bench` on both
-ECO levels, 16 of 16, in CI). The synthesis of the patched RTL
-and its `--early` run pass. The ECO's edit runs on release 2.1's routed top
-as `make` rebuilds it (six cells, no start cell moved or resized; in the
-second trial hold was +22.0 ps or more on the new paths at FF on global
-routes), but its
-detailed routing has not closed: four trials left 15 to 100 router
-markers, most of them M2 shorts between the new cells and released wires
-that cross them, wherever the cells were placed, and two markers away
-from them on the rerouted clock leaf and response net (run record
-`runs/vre_top_apb.rst`, section 3). A fifth trial, which keeps the
-response net, stood at 16 markers after five iterations of its second
-round when this README was written, much as the others had. So release
-2.2 has no layout, no whole sign-off run at either clock and no own-check result,
-and `make signoff`, which now builds and judges release 2.2, stops at its
-ECO build; `make signoff-2.1` judges release 2.1 on the builds before it.
+Release 2.2 is built but not yet signed off: its whole sign-off runs at
+both clocks and its own checks are being made on this layout, and this
+section gives their figures once they are in. Open at release 2.2 until
+then: every figure of `vre_top_g1200_apb` and `vre_top_g1125_apb`, and of
+the own checks on the new layout. Everything listed open for release 2.1
+stays open.
 
-Open at release 2.2, and stated so:
-
-- The ECO's detailed routing (above), and with it every figure of the
-  sign-off runs `vre_top_g1200_apb` and `vre_top_g1125_apb` and of the own
-  checks on the ECO layout.
-- When a master drops an access at the very edge at which its
-  `apb_pready` is sampled, `apb_pready` is high in the cycle after the
-  drop, because the response flops were loaded while the access was still
-  presented. Nothing completes on it, but the testbench's monitor would
-  fail it, so the case is not driven (block specification, section 13.1).
-- Everything listed open for release 2.1 stays open.
-
-## Tools
+## Tools## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command;
 every check it makes is its own), OpenROAD-flow-scripts with OpenROAD and
@@ -516,7 +505,7 @@ minutes.
 | `make g1200-tile-start-area`, `make g1200-top-start-area`, `make g1200-tile-budgets` | the grade's starting utilization against release 1.x's, and its tile budgets against its own flat timing |
 | `make g1200-tile-checks`, `make g1200-top-checks`, `make g1200-four-state` | SLVT share, gated flops, spine utilization and scan shift on the grade's final netlists, and the four-state check on its sources |
 | `make g1200-start` | the start files in `g1200/start` (release 1.x's die, rows, taps, tiles and pins), written again from release 1.1's final databases |
-| `make signoff` | every build of releases 1.0, 1.1, 2.0, 2.1 and 2.2 from a clean checkout, the judging of release 2.2 (release 2.1's tile runs at both clocks, the ECO top's at both clocks, and its own checks), then its hand-off views; fails unless every judging step passes |
+| `make signoff` | every build of releases 1.0, 1.1, 2.0, 2.1 and 2.2 from a clean checkout, the judging of release 2.2 (release 2.1's tile runs at both clocks, release 2.2's top at both clocks, and its own checks), then its hand-off views; fails unless every judging step passes |
 | `make signoff-1.x`, `make signoff-2.0`, `make signoff-2.1` | the judging of releases 1.x, 2.0 and 2.1 on the builds that `make signoff` left, with their hand-off views |
 | `make stream-source` | the testbench copies with the stream window (`stream/stream_tb.patch`): release 1.0's in `build/stream/r10`, release 1.1's in `build/stream/r11`, the grade's in `build/pg/source` |
 | `make stream-measure` | power and IR over the pair stream on the released layouts of releases 1.0, 1.1 and 2.0, and the four steps of release 2.0's workload beside it |
@@ -526,8 +515,9 @@ minutes.
 | `make pg-tile-signoff-g1200`, `make pg-tile-signoff-g1125`, `make pg-top-signoff-g1200`, `make pg-top-signoff-g1125` | release 2.1's four whole sign-off runs, each tile before its top |
 | `make pg-flat-timing-g1200`, `make pg-flat-timing-g1125`, `make pg-clock-insertion-g1200`, `make pg-clock-insertion-g1125` | flat timing and the clock of release 2.1 at 833 and 889 ps |
 | `make pg-tile-vias`, `make pg-rerouted`, `make pg-top-checks`, `make pg-four-state`, `make pg-stream-window` | the top's M5 to M6 vias on every tile strap, the nets of release 2.1's top routed again against release 2.0's, SLVT, spine and scan shift on release 2.1's top, four-state on its sources, and the stream window of its tile runs |
-| `make apb-source`, `make apb-synth` | release 2.2's sources in `build/apb/source` (release 2.1's with `eco/apb_drop_rtl.patch` and `eco/apb_drop_tb.patch`), and the synthesis of its RTL (variant `apb`) |
-| `make apb-edit`, `make apb-route`, `make apb-gds` | the ECO of release 2.2 on release 2.1's routed top (`flow/vre_top/eco_apb_drop.tcl`, `flow/vre_top/eco_apb_route.tcl`), its final stages and GDS (variant `apb` in `build/vre_top_g1200`) |
+| `make apb-source` | release 2.2's sources in `build/apb/source`: release 2.1's with `eco/apb_drop_rtl.patch` and `eco/apb_drop_tb.patch` |
+| `make apb-synth`, `make apb-final` | release 2.2's top, a new run of release 2.0's top flow on the patched RTL in `build/vre_top_apb`, to synthesis or to its final database |
+| `make apb-route`, `make apb-gds`, `make apb-picture` | release 2.1's grid on that run (`flow/vre_top/pg_grid.py`), the ECO stages on it (`flow/vre_top/eco_slew.tcl`, `flow/vre_top/eco_trunk.tcl`), its final stages and GDS (variant `pg` of `build/vre_top_apb`), and `runs/vre_top_apb_route.png` |
 | `make apb-top-signoff-g1200`, `make apb-top-signoff-g1125` | release 2.2's whole sign-off runs at 833 and 889 ps |
 | `make apb-flat-timing-g1200`, `make apb-flat-timing-g1125`, `make apb-clock-insertion-g1200`, `make apb-clock-insertion-g1125`, `make apb-tile-vias`, `make apb-top-checks`, `make apb-four-state` | release 2.2's own checks: flat timing and the clock at both clocks, the tile vias, SLVT, spine and scan shift through the chains with the new flop, and four-state on its sources |
 | `make four-state` | the Icarus check that no control output is unknown after reset |
