@@ -49,6 +49,10 @@ vre_top_apb 1          detailed route  not run   not run   not run    not run   
 vre_top_apb 2          detailed route  not run   not run   not run    not run   24 (router)    not read
 vre_top_apb 3          detailed route  not run   not run   not run    not run   100 (router)   not read
 vre_top_apb 4          detailed route  not run   not run   not run    not run   18 (router)    not read
+vre_top_apb 6          detailed route  not run   not run   not run    not run   7 (router)     not read
+vre_top_apb 7          detailed route  not run   not run   not run    not run   1 (router)     not read
+vre_top_apb run, 833   GDS, sign-off   +13.5     0         +17.6      0         0              3,322.8
+vre_top_apb run, 889   GDS, sign-off   +69.5     0         +17.6      0         0              3,322.8
 =====================  ==============  ========  ========  =========  ========  =============  =========
 
 The top's rows are read with placement parasitics and tile views from the
@@ -109,7 +113,13 @@ release 2.0's. Its figures are those of the whole runs of
 ``vre_top_g1200_pg`` and ``vre_top_g1125_pg`` on the second development
 build, both SIGNOFF PASS.
 
-The rows of ``vre_top_apb`` are the routing trials of release 2.2's ECO on
-release 2.1's top (``vre_top_apb.rst``, section 3). Each added the same
-six cells and stopped in detailed routing with the router's markers left
-after 20 iterations; none reached a routed database, so none was timed.
+The numbered rows of ``vre_top_apb`` are the routing trials of release
+2.2's ECO on release 2.1's top (``vre_top_apb.rst``, sections 3 and 4).
+Each added the same six cells and stopped in detailed routing with the
+router's markers left (trials 1 to 4 after 20 iterations, 6 and 7 after
+12 a round); none reached a routed database, so none was timed. Trial 5
+was stopped with the session that ran it and has no row. The rows
+``vre_top_apb run`` are release 2.2's top, a new run of release 2.0's top
+flow on the mended RTL with release 2.1's grid and two ECO stages
+(``vre_top_apb.rst``, sections 5 and 6): one layout, judged whole at both
+clocks, both SIGNOFF PASS.

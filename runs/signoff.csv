@@ -111,6 +111,28 @@ vre_top_eco,synth_cells,15190
 vre_top_eco,throughput_gpairs_per_s,17.9978
 vre_top_eco,timed_endpoints,20066
 vre_top_eco,wire_length_um,420139
+vre_top_g1125_apb,bench_cycles,1170
+vre_top_g1125_apb,bench_lanes,16
+vre_top_g1125_apb,bench_pairs_per_cycle,16
+vre_top_g1125_apb,bench_stall_release_cycles,2
+vre_top_g1125_apb,bench_stall_to_freeze_cycles,2
+vre_top_g1125_apb,bench_stream_from_ns,936.562
+vre_top_g1125_apb,bench_stream_to_ns,1163.26
+vre_top_g1125_apb,cell_area_um2,3322.75
+vre_top_g1125_apb,core_area_um2,91238.6
+vre_top_g1125_apb,die_area_um2,91407.9
+vre_top_g1125_apb,excepted_endpoints,1732
+vre_top_g1125_apb,exceptions,11
+vre_top_g1125_apb,hold_slack_ns,0.017571
+vre_top_g1125_apb,lane_rate,1
+vre_top_g1125_apb,max_delays_ns,10.889
+vre_top_g1125_apb,period_ns,0.889
+vre_top_g1125_apb,power_mw,208.958
+vre_top_g1125_apb,setup_slack_ns,0.069494
+vre_top_g1125_apb,synth_cells,16050
+vre_top_g1125_apb,throughput_gpairs_per_s,17.9978
+vre_top_g1125_apb,timed_endpoints,20070
+vre_top_g1125_apb,wire_length_um,410250
 vre_top_g1125_pg,bench_cycles,1170
 vre_top_g1125_pg,bench_lanes,16
 vre_top_g1125_pg,bench_pairs_per_cycle,16
@@ -153,6 +175,28 @@ vre_top_g1200,synth_cells,15190
 vre_top_g1200,throughput_gpairs_per_s,19.2077
 vre_top_g1200,timed_endpoints,20066
 vre_top_g1200,wire_length_um,405421
+vre_top_g1200_apb,bench_cycles,1170
+vre_top_g1200_apb,bench_lanes,16
+vre_top_g1200_apb,bench_pairs_per_cycle,16
+vre_top_g1200_apb,bench_stall_release_cycles,2
+vre_top_g1200_apb,bench_stall_to_freeze_cycles,2
+vre_top_g1200_apb,bench_stream_from_ns,877.566
+vre_top_g1200_apb,bench_stream_to_ns,1089.98
+vre_top_g1200_apb,cell_area_um2,3322.75
+vre_top_g1200_apb,core_area_um2,91238.6
+vre_top_g1200_apb,die_area_um2,91407.9
+vre_top_g1200_apb,excepted_endpoints,1732
+vre_top_g1200_apb,exceptions,11
+vre_top_g1200_apb,hold_slack_ns,0.017571
+vre_top_g1200_apb,lane_rate,1
+vre_top_g1200_apb,max_delays_ns,10.833
+vre_top_g1200_apb,period_ns,0.833
+vre_top_g1200_apb,power_mw,222.938
+vre_top_g1200_apb,setup_slack_ns,0.013494
+vre_top_g1200_apb,synth_cells,16050
+vre_top_g1200_apb,throughput_gpairs_per_s,19.2077
+vre_top_g1200_apb,timed_endpoints,20070
+vre_top_g1200_apb,wire_length_um,410250
 vre_top_g1200_pg,bench_cycles,1170
 vre_top_g1200_pg,bench_lanes,16
 vre_top_g1200_pg,bench_pairs_per_cycle,16

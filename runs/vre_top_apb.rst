@@ -1,10 +1,10 @@
 .. ============================================================================
-.. vre_top_apb.rst  Control-port acknowledge ECO on release 2.1's top
+.. vre_top_apb.rst  Release 2.2: ECO trials on release 2.1's top, and the new top
 .. ============================================================================
 
-======================================
-Release 2.2 ECO on release 2.1's top
-======================================
+=============================================================
+Release 2.2: ECO trials on release 2.1's top, and the new top
+=============================================================
 
 1. Defect and mend
 ==================
@@ -42,7 +42,7 @@ both clocks.
 2. Netlist edit
 ===============
 
-The synthesis of the patched RTL (``make apb-synth``) has 3,241 registers
+The synthesis of the patched RTL (``make apb-synth`` at commit ``d82c167``) has 3,241 registers
 against release 2.0's 3,240; the new one is ``u_apb_slave.owner$_SDFF_PN0_``.
 In release 2.1's routed top the three response flops take the
 acknowledge through one NAND2 (``_25440_``) of the slave's live reset and
@@ -191,3 +191,122 @@ ECO did not close in seven trials, so release 2.2's top is a new run
 instead (section 5). ``make apb-edit`` and ``make apb-route`` run the
 ECO's scripts at commit ``d82c167``; they stay in the tree outside the
 build and CI.
+
+5. New run of the top
+=====================
+
+Release 2.2's top is a new run of release 2.0's top flow on the patched
+RTL (``make apb-final``, work folder ``build/vre_top_apb``), with release
+2.0's tile, tile views, start files, constraints and settings, eight
+threads. Synthesis gave 3,241 registers, the new one
+``u_apb_slave.owner$_SDFF_PN0_``.
+
+=====================================  ==================================================
+Stage                                  Result
+=====================================  ==================================================
+Tree (``post_cts.tcl``)                tile flops -1.1 ps from the top's flops after 2
+                                       root, 33 leaf and 0 tile delay buffers; mean
+                                       arrival at the top's flops 423.4 ps, 442.0 ps after
+                                       1 trunk delay buffer (at least 433.6 ps); setup
+                                       +34.7 ps, hold +19.5 ps on the placement estimate
+Detailed route                         0 markers after 32 iterations, 42 min 39 s
+Repair on extracted wires              setup -12.0 ps before (``rst_apb_n`` to
+                                       ``apb_prdata[27]``, 833 ps budget), 4 cells added or
+                                       changed, 17 nets routed again with no marker
+Flow's final report (flow SDC, SS)     setup -73.4 ps on the same path: the repair had
+                                       put HB1xp67 ``wire9007`` on its long wire, routed
+                                       at 434 ps slew against 320 ps
+=====================================  ==================================================
+
+Three stages follow in the variant ``pg`` (``make apb-gds``). Release
+2.1's grid goes on the routed top as it went on release 2.0's
+(``pg_grid.py``, the same settings): 32 M6 straps over the tiles with 448
+M5 to M6 vias, M8 at a 3 um pitch, 27 M9 straps in 32 free columns, and
+no cell or signal wire changed. ``eco_slew.tcl`` found one delay cell
+over the slew limit at SS on the extracted wires, ``wire9007``, and gave
+it the smallest buffer of its list that meets the limit, a BUFx2; its two
+nets were routed again with no marker. The flow's final report then read
++13.5 ps of setup on the flow SDC.
+
+The own check of the clock arrival on that layout failed: the mean at the
+top's flops was 452.6 ps at SS and 284.1 ps at FF, 13.8 and 14.2 ps later
+than release 1.x's 438.8 and 269.9 ps, against a window of 10 ps. The tree
+stage had reached its mean on the placement estimate with one trunk delay
+buffer of 18.6 ps, and routing added about 10 ps to it (release 2.0's
+run, with the same stage, landed at +7.6 ps). ``eco_trunk.tcl`` takes that
+buffer (``clock_delay6005``, BUFx2, between the ``clk_core`` port and
+``clock_trunk_west``) out again and routes the port's net anew, with no
+marker.
+
+6. Sign-off and own checks
+==========================
+
+With both ECO stages in, the layout of commit ``287ae2c``'s build was
+judged whole at both clocks with ``--record`` (``signoff run
+signoff/vre_top_g1200_apb.toml -j 6 --record`` and the same for
+``vre_top_g1125_apb``), each reading release 2.1's tile run at its clock
+(SIGNOFF PASS, 29 passed each, made at commit ``6833f5f`` in the same
+build folder):
+
+==============================  ===============================  ===============================
+Figure                          ``vre_top_g1200_apb`` (833 ps)   ``vre_top_g1125_apb`` (889 ps)
+==============================  ===============================  ===============================
+Verdict                         SIGNOFF PASS, 30 passed          SIGNOFF PASS, 30 passed
+Setup, func, SS / TT / FF       +13.5 / +114.2 / +155.4 ps       +69.5 / +170.2 / +211.4 ps
+Setup, shift, SS                +310.0 ps                        +366.0 ps
+Hold, worst (FF)                +17.6 ps                         +17.6 ps
+Frozen: pins, pin order,        0 changes each                   0 changes each
+outline
+Bench; coverage; mutants        16 of 16; 100% lines and         the same
+                                branches; 100%, control 100%
+Power at TT, workload run       222.94 mW                        208.96 mW
+IR drop, VDD / VSS              1.30% / 1.24%                    1.22% / 1.16%
+Clock-pin slew TT; port skew    28.2 ps; 30.7 ps                 the same
+Routing; DRC; LVS               0; 0 (237,107 stock markers      the same
+                                not judged); pass
+Cells; cell area                23,098 placed; 3,322.8 um2       the same layout
+==============================  ===============================  ===============================
+
+The first sign-off runs of the same layout before ``eco_trunk.tcl`` and
+before the test change (commit ``d82c167``'s test patch) passed every
+check but ``record`` (no row yet), with one survivor among the drawn
+mutants: the owner flop held at 1 (control draw, mutant 96). On that
+bench the dropped read's acknowledge always met the next write's setup
+phase, so the access-phase term alone kept it from completing the write.
+The test patch now also drops two reads as ``rst_apb_n`` falls, so that
+the acknowledge meets the write's access phase one edge before the
+slave's reset acts (verification plan, section 11). Built with Verilator
+outside sign-off, that bench passes on the mended RTL at 833 and 889 ps
+(seeds 1, 2 and 7 at 833 ps) and fails on a copy with the owner held at
+1, at both clocks::
+
+    BENCH FAIL 5491.300 ns edge 6592: apb_prdata 00001008 not zero for a write
+    BENCH FAIL 5491.300 ns edge 6592: a write presented during an APB reset completed before the reset ended
+
+In the runs above the mutant draw has no survivor.
+
+The own checks on the same layout, each made once:
+
+==============================================  ============================================
+Check                                           Result
+==============================================  ============================================
+``make apb-flat-timing-g1200``                  pass: func setup +13.5 / +161.4 ps, hold
+                                                +30.7 / +7.7 ps (SS / FF); shift setup
+                                                +319.2 / +515.2 ps, hold +30.7 / +7.7 ps
+``make apb-flat-timing-g1125``                  pass: func setup +58.9 / +217.4 ps; shift
+                                                +375.2 / +571.2 ps; hold as at 833 ps
+``make apb-clock-insertion-g1200``, ``-g1125``  pass: mean at the top's flops 434.4 ps SS
+                                                (-4.4), 274.0 ps FF (+4.1); insertion 374.7
+                                                to 504.0 ps SS, tile skew 40.5 ps SS, 28.3
+                                                ps FF
+``make apb-tile-vias``                          pass: 12 vias on each of 448 tile straps
+``make apb-top-checks``                         pass: SLVT 5.72% top, 19.24% block; spine
+                                                68.4%; scan shift 72 of 72 chains, the owner
+                                                flop in chain 71 (76 flops)
+``make apb-four-state``                         not finished when this was written
+==============================================  ============================================
+
+``make handoff`` on the same build wrote release 2.2's views and its
+check passed (HANDOFF PASS, 18 files in the manifest; top clock-to-output
+arcs 219.6 to 840.2 ps at SS, 121.8 to 513.5 ps at FF, at the lightest
+load).

@@ -32,7 +32,10 @@ made, so it is not yet released.
 Release 2.2 (section Release 2.2) is release 2.1 with the control port's
 acknowledge mended; it is the only release that carries the mend. Its top
 is a new run of release 2.0's top flow on the mended RTL, since the ECO
-on release 2.1's top did not close in routing.
+on release 2.1's top did not close in routing. It is built and signed off
+at 833 and 889 ps on the development build, with its own checks passing
+(four-state still running when this was written), but its release run
+has not been made.
 
 ## Results
 
@@ -431,12 +434,63 @@ Releases 1.0, 1.1, 2.0 and 2.1 do not carry the mend; release 2.2 does.
 A host on an earlier release should start no access while `rst_apb_n` is
 low (integration notes, section 12).
 
-Release 2.2 is built but not yet signed off: its whole sign-off runs at
-both clocks and its own checks are being made on this layout, and this
-section gives their figures once they are in. Open at release 2.2 until
-then: every figure of `vre_top_g1200_apb` and `vre_top_g1125_apb`, and of
-the own checks on the new layout. Everything listed open for release 2.1
-stays open.
+Release 2.2 is built and signed off on the development build of commit
+`287ae2c`: the whole sign-off runs `vre_top_g1200_apb` and
+`vre_top_g1125_apb` ended **SIGNOFF PASS** (30 passed each, with
+`--record`, whose rows are in `runs/signoff.csv`), on release 2.1's tile
+runs `vre_tile_g1200_pg` and `vre_tile_g1125_pg` in the same build folder
+(SIGNOFF PASS, 29 passed each, made at commit `6833f5f`; the tile and its
+sources have not changed since), and the own checks below passed on the
+same layout, four-state aside, which was still running when this was
+written (run record `runs/vre_top_apb.rst`, section 6). Its release run, one `make
+signoff` on a fresh clone and then `--release` at its levels, has not been
+made, so release 2.2 is not yet released.
+
+![Release 2.2: the new top, routed (development build of commit 287ae2c)](runs/vre_top_apb_route.png)
+
+| Target | Limit | 833 ps | 889 ps | Run |
+|---|---|---|---|---|
+| Top, whole sign-off | SIGNOFF PASS | PASS, 30 passed; setup +13.5 ps SS, hold +17.6 ps FF | PASS, 30 passed; setup +69.5 ps SS, hold +17.6 ps FF | `vre_top_g1200_apb`, `vre_top_g1125_apb` |
+| Frozen keeps against release 1.x's start (pins, pin order, outline) | 0 changes | 0 changes | 0 changes | the same runs |
+| Function; line and branch coverage; mutants, all and control | every total exact; 90%; 85%, 70% | bench 16 of 16; 100% and 100%; 100% and 100% | the same | the same runs |
+| Throughput | 19.2 / 18.0 G pairs/s | 19.208 G pairs/s | 17.998 G pairs/s | the same runs |
+| Power over the stream at TT | as stated | 222.94 mW | 208.96 mW | the same runs |
+| Static IR over the stream, top, VDD / VSS | 1.5% | 1.30% / 1.24% | 1.22% / 1.16% | the same runs |
+| Clock-pin slew at TT; port-register skew | 60 ps; 41.65 / 44.45 ps | 28.2 ps; 30.7 ps | 28.2 ps; 30.7 ps | the same runs |
+| DRC, routing, LVS | clean | clean in the default draw (237,107 stock markers not judged), 0 routing violations, LVS pass | the same | the same runs |
+| Flat timing, func, SS / FF | met | setup +13.5 / +161.4 ps, hold +30.7 / +7.7 ps | setup +58.9 / +217.4 ps, hold +30.7 / +7.7 ps | `make apb-flat-timing-*` |
+| Flat timing, shift, SS / FF | met | setup +319.2 / +515.2 ps, hold +30.7 / +7.7 ps | setup +375.2 / +571.2 ps, hold +30.7 / +7.7 ps | `make apb-flat-timing-*` |
+| Mean arrival at the top's registers | within 10 ps of 438.8 ps (SS), 269.9 ps (FF) | 434.4 ps (-4.4), 274.0 ps (+4.1) | one tree | `make apb-clock-insertion-*` |
+| Insertion, skew across the tiles | 595 ps, 100 ps | 374.7 to 504.0 ps, 40.5 ps SS; 236.1 to 320.3 ps, 28.3 ps FF | one tree | `make apb-clock-insertion-*` |
+| Top's M5 to M6 vias on every tile strap | at least one | 12 on each of 448 straps (5,376) | one layout | `make apb-tile-vias` |
+| SLVT share; spine utilization | 35%; 56 to 70% | 5.72% top, 19.24% block; 68.4% | one layout | `make apb-top-checks` |
+| Scan shift through every chain; four-state | every chain; no unknown | 72 of 72, the owner flop in chain 71 (76 flops); four-state not finished when this was written | one layout | `make apb-top-checks`, `make apb-four-state` |
+
+On the same build `make handoff` wrote release 2.2's views (release
+2.0's tile, release 2.2's top) and its view check passed (HANDOFF PASS, 18
+files in the manifest).
+
+The new top's margins differ from release 2.1's: setup at SS is +13.5 ps
+at 833 ps (release 2.1: +21.1 ps), hold at FF +17.6 ps (+13.2 ps), flat
+hold at FF +7.7 ps (+5.6 ps), and the clock-pin slew 28.2 ps (58.3 ps).
+The tile is release 2.0's, so its figures are release 2.1's.
+
+Open at release 2.2, and stated so:
+
+- The release run has not been made, so release 2.2 is not released, and
+  `make signoff` has not been run on it from a clean checkout; the
+  figures above come from the development build, stage by stage.
+- When a master drops an access at the very edge at which its
+  `apb_pready` is sampled, `apb_pready` is high in the cycle after the
+  drop, because the response flops were loaded while the access was still
+  presented. Nothing completes on it, but the testbench's monitor would
+  fail it, so the case is not driven (block specification, section 13.1).
+- Two ECO stages mend the new run after routing: a delay cell that the
+  flow's repair on extracted wires used as a repeater, and a trunk delay
+  buffer that the tree stage sized against the placement estimate. The
+  flow itself is release 2.0's and was not changed, so a later run of it
+  can meet both again; the stages handle them as found.
+- Everything listed open for release 2.1 stays open.
 
 ## Tools## Tools
 
@@ -468,7 +522,7 @@ window read back from the benches at 833 and 889 ps (and its failure on a
 log without its end), the tile via count on a small top (and its failure
 with one strap's vias left out) and the rerouted-net check's failure on a
 clock net routed again, and release 2.2's: its patched copy, the
-synthesis of its RTL with `signoff --early`, `signoff --only
+synthesis of its new top with `signoff --early`, `signoff --only
 lock,design,bench` at 833 and 889 ps, and the bench with release 2.2's
 test built on release 2.1's RTL, which must fail with the dropped read's
 acknowledge completing the next write. The flow steps run one after another in
