@@ -303,7 +303,7 @@ Check                                           Result
 ``make apb-top-checks``                         pass: SLVT 5.72% top, 19.24% block; spine
                                                 68.4%; scan shift 72 of 72 chains, the owner
                                                 flop in chain 71 (76 flops)
-``make apb-four-state``                         not finished when this was written
+``make apb-four-state``                         pass (Icarus, the patched sources)
 ==============================================  ============================================
 
 ``make handoff`` on the same build wrote release 2.2's views and its

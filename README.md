@@ -33,9 +33,8 @@ Release 2.2 (section Release 2.2) is release 2.1 with the control port's
 acknowledge mended; it is the only release that carries the mend. Its top
 is a new run of release 2.0's top flow on the mended RTL, since the ECO
 on release 2.1's top did not close in routing. It is built and signed off
-at 833 and 889 ps on the development build, with its own checks passing
-(four-state still running when this was written), but its release run
-has not been made.
+at 833 and 889 ps on the development build, with its own checks passing,
+but its release run has not been made.
 
 ## Results
 
@@ -441,8 +440,7 @@ Release 2.2 is built and signed off on the development build of commit
 runs `vre_tile_g1200_pg` and `vre_tile_g1125_pg` in the same build folder
 (SIGNOFF PASS, 29 passed each, made at commit `6833f5f`; the tile and its
 sources have not changed since), and the own checks below passed on the
-same layout, four-state aside, which was still running when this was
-written (run record `runs/vre_top_apb.rst`, section 6). Its release run, one `make
+same layout (run record `runs/vre_top_apb.rst`, section 6). Its release run, one `make
 signoff` on a fresh clone and then `--release` at its levels, has not been
 made, so release 2.2 is not yet released.
 
@@ -464,7 +462,7 @@ made, so release 2.2 is not yet released.
 | Insertion, skew across the tiles | 595 ps, 100 ps | 374.7 to 504.0 ps, 40.5 ps SS; 236.1 to 320.3 ps, 28.3 ps FF | one tree | `make apb-clock-insertion-*` |
 | Top's M5 to M6 vias on every tile strap | at least one | 12 on each of 448 straps (5,376) | one layout | `make apb-tile-vias` |
 | SLVT share; spine utilization | 35%; 56 to 70% | 5.72% top, 19.24% block; 68.4% | one layout | `make apb-top-checks` |
-| Scan shift through every chain; four-state | every chain; no unknown | 72 of 72, the owner flop in chain 71 (76 flops); four-state not finished when this was written | one layout | `make apb-top-checks`, `make apb-four-state` |
+| Scan shift through every chain; four-state | every chain; no unknown | 72 of 72, the owner flop in chain 71 (76 flops); pass | one layout | `make apb-top-checks`, `make apb-four-state` |
 
 On the same build `make handoff` wrote release 2.2's views (release
 2.0's tile, release 2.2's top) and its view check passed (HANDOFF PASS, 18
