@@ -490,7 +490,7 @@ Open at release 2.2, and stated so:
   can meet both again; the stages handle them as found.
 - Everything listed open for release 2.1 stays open.
 
-## Tools## Tools
+## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command;
 every check it makes is its own), OpenROAD-flow-scripts with OpenROAD and
